@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it. Each finding below names the
+case that failed, the fix that the specification now carries, and the bench run or flow run that shows the fix.
+Bench runs are named by their plusargs (``+test=NAME``). The second review worked further cases through the
+register port after the first fixes.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A registered ``spk_ready`` is seen one cycle late, so a word taken at one edge is offered again at the next,
+       or the serializer must send one word every two cycles and a pass of 2,000 spikes needs 4,000 cycles.
+     - serious
+     - ``spk_ready`` drives the output register's load enable and the serializer's step directly, with
+       4.5 ns of the period.
+     - ``ready_alternate``, ``ready_low``, ``random`` (word for word against the model); ``workload`` (one
+       word per cycle)
+   * - D2
+     - A reload of twenty words takes about 750 core cycles, so a window end between two words runs a pass
+       with half of the channels new, and a channel enable cleared mid-pass changes only the later tiles.
+     - serious
+     - Weights, thresholds and channel enables change only between passes, because a write to them waits while a
+       pass is busy. A reload of several words is made with the run enable clear, which holds the next window end.
+     - ``registers``
+   * - D3
+     - With full windows back to back, a window end waits for the previous clear, so a count from its
+       acceptance gives about 3,150 cycles against the bound of 2,299.
+     - serious
+     - The pass time is counted from the acceptance of a window end that finds the block idle. The sustained rate
+       of one full window in about 3,100 cycles is stated separately.
+     - ``workload`` (``FIGURE pass_cycles``), ``windows``
+   * - D4
+     - Two lanes write one record each per cycle and one spike leaves per cycle, so 28 queued records can hold 224
+       spikes that drain after the last tile and overrun the margin of the bound.
+     - serious
+     - The FIFO is full on records (32) or on queued spikes (200). The workload's weights, thresholds and spike
+       pattern are stated in the specification, with the FIFO depth derived from its largest burst.
+     - ``workload`` (``FIGURE fifo_full_cycles``), ``ready_low``
+   * - D5
+     - Event A is accepted at the edge where the stall sets. ``evt_ready`` rises as the stall is released, event B
+       is accepted in a cycle with no read slot and overwrites A.
+     - serious
+     - ``evt_ready`` is low while the input register holds an event that will not leave at the next edge.
+     - ``event_rate``
+   * - D6
+     - With the core's acknowledge cleared between the two synchronizer stages, the port raised ``reg_ack`` on
+       cleared read data during a core reset, and after a write ``reg_ack`` could rise with no request pending.
+     - serious
+     - ``reg_ack`` is a ``cfg_clk`` flop, set from the synchronized acknowledge and cleared when ``reg_req``
+       falls. The core's read-data register has no reset. An access caught by a core reset is performed again.
+     - ``core_reset``
+   * - D7
+     - "Position pairs, channels" could be read as (ox, c0), (ox+1, c0), so two correct designs would disagree.
+     - minor
+     - Tiles in raster order, then output rows, then ``ox`` ascending, then channels ascending.
+     - every comparison with the model
+   * - D8
+     - A count bit feeds up to 16 product inputs, twice the kit's fanout limit of 8.
+     - minor
+     - The patch register is duplicated per channel pair, and each copy drives its loads through one buffer level.
+     - placed timing report of the first trial (fanout of the patch nets)
+   * - D9
+     - SRAM data and mask inputs need 0.37 to 0.42 ns of hold at the fast corner, against 0.11 to 0.15 ns from a
+       flop, which would take 600 to 1,200 delay cells.
+     - minor
+     - The SRAM clock pins are placed about 0.35 ns ahead of the flops' mean arrival, inside the 0.6 ns skew.
+     - the first clock tree's insertion, skew and hold-buffer report
+   * - D10
+     - The repair estimate left out the clock tree, scan enable, reset and port buffers (about 2,600 to 3,200 cells).
+     - minor
+     - The size table was derived again.
+     - cell count of the trial synthesis, without synthesis buffers
+   * - D11
+     - At 0.46 mm2 of cells and an aspect of 1.5:1, the macro rows leave only about 50 um for 97 pins and two clock
+       trunks.
+     - minor
+     - A south pin channel of at least 50 um, membrane banks 2 and 3 close together, and an aspect between 1.5:1
+       and 1.6:1 chosen at the trial netlist.
+     - floorplan check, congestion map of the first global route
+   * - D12
+     - The SRAM periphery supply (``VDD!``) lies only in a 38.8 um strip along the pin edge, so a coarse Metal5 grid
+       can miss it, and ``VDDARRAY!`` had no net.
+     - minor
+     - A macro grid per row with straps inside the strip and over the array, ``VDDARRAY!`` joined to ``VDD``.
+     - grid and drop checks of the first full sign-off run, per net
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A write waits for a pass on the core side when ``cfg_rst_n`` pulses alone and drops the request. The user then
+       writes register B, the request rises again, and the core finishes the old write and acknowledges it as B's,
+       so B is never written.
+     - serious
+     - The core cancels a waiting access when its synchronized request falls, and samples the fields only on a newly
+       synchronized request. The ``cfg_clk`` field registers load only when an access starts outside reset.
+     - ``cfg_reset``
+   * - R2
+     - ``rst_n`` clears the last stage of the acknowledge synchronizer asynchronously while ``reg_ack`` and the
+       read-data enable sample it, so ``reg_ack`` can go metastable or be set with old read data.
+     - serious
+     - ``rst_n`` clears only the first stage. The last stage, ``reg_ack`` and ``reg_rdata`` are reset by
+       ``cfg_rst_n`` alone, so an acknowledge already in the last stage completes with its held read data.
+     - ``core_reset``; the crossings check of the sign-off run

@@ -1,0 +1,360 @@
+Antlia-SCE specification
+========================
+
+Antlia-SCE is the first convolution layer of an event-vision processor. It counts sensor events per pixel and
+polarity over a window, convolves each closed window of counts with a 3x3, stride-2 kernel for eight channels, and
+integrates the sums into integrate-and-fire neurons. The neurons' spikes leave on a stream. The block is one flat
+hard macro, ``antlia_sce``, on IHP SG13G2 with a 103 MHz core clock, about 32,000 standard cells and six
+RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs.
+
+The integrate-and-fire formulation follows section 5.2.5 (Integrate-and-fire Neuron) of the thesis "BSTDPG:
+binarized spike-timing dependent plasticity-gradient", with the soft reset that subtracts the threshold. The
+skipping of empty regions follows its section 6.5.2 (Zero Skip Optimization). The learning rules of that work are
+not implemented. The ports and registers are specified in the interface document (Interface), and this document
+refers to them by name.
+
+Function
+--------
+
+Events arrive on the ``evt_`` stream, one pixel each (column ``x`` and row ``y`` of a 128x128 sensor, and a
+polarity ``p``), at most one every two cycles. A count bank holds a 2-bit saturating count for every pixel and
+polarity. An event adds one to its count unless the count is already 3. An event word with ``evt_window_end``
+set carries no pixel and closes the window.
+
+When a window closes, the two count banks swap. Binning continues in the other bank while a pass runs over the
+closed one. The pass computes, for each issued output position ``(ox, oy)`` (0 to 63 each) and channel ``c``
+(0 to 7), the sum
+
+.. math::
+
+   S_c(o_x, o_y) = \sum_{p=0}^{1} \sum_{k_y=0}^{2} \sum_{k_x=0}^{2}
+                   n_p(2 o_y + k_y - 1,\; 2 o_x + k_x - 1)\, w_{c,p,k_y,k_x}
+
+where ``n_p(y, x)`` is the count of pixel ``(x, y)`` and polarity ``p``, and counts outside the sensor read 0
+(padding of one row above and one column to the left). Weights are 4-bit two's complement. With counts of 0 to 3
+and weights of -8 to 7, ``S`` lies in -432 to 378 and is kept exact.
+
+Each neuron holds an 8-bit signed membrane ``m``. For every enabled channel of every issued position, the pass
+computes
+
+* ``m1 = sat8(m + S)``, the sum clamped to -128 to 127,
+* ``fire = (m1 >= th[c])``, with the 7-bit unsigned threshold of the channel,
+* ``m2 = m1 - th[c]`` if the neuron fires, else ``m1``,
+
+and stores ``m2``. Because the threshold is not negative and ``m1`` is at least the threshold when it is subtracted,
+``m1 - th[c]`` cannot wrap. There is no leak. Membranes are zero after a core reset and keep their values from one
+window to the next. A channel whose enable bit is clear is neither updated nor fires.
+
+After the pass, the counts of the closed bank are zero again, so the bank is ready for the window after next.
+
+Region skipping
+---------------
+
+Counts are grouped into input tiles of 16 x 8 pixels, ``(tx, ty) = (x[6:4], y[6:3])``, 128 in all. An occupancy
+bitmap has one bit per input tile, set by every event of the window. Outputs are grouped into output tiles of 8 x 4
+positions, ``(otx, oty)`` with ``otx`` 0 to 7 and ``oty`` 0 to 15. Output tile ``(otx, oty)`` covers input columns
+``16*otx-1`` to ``16*otx+15`` and rows ``8*oty-1`` to ``8*oty+7``, so it is issued when input tile ``(otx, oty)``,
+``(otx-1, oty)``, ``(otx, oty-1)`` or ``(otx-1, oty-1)`` is occupied. Tiles outside the sensor count as empty.
+
+Positions of an output tile that is not issued are not updated and cannot fire. Note that this differs from an
+update with ``S = 0``, because a membrane that is still at or above its threshold after its last spike would fire
+again. The reference model follows the same rule.
+
+Spike order
+-----------
+
+Each pass produces its spikes in this order: output tiles in raster order (``oty`` outer, ``otx`` inner), then
+output rows ``oy`` ascending, then ``ox`` ascending, then channels ascending. After the last spike of the pass comes
+exactly one window-end word. Every accepted window end produces one pass and one window-end word, even when the
+window holds no event.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Contents
+     - Word address
+     - Bits of one item
+   * - ``u_count_bank0``, ``u_count_bank1``
+     - 2-bit counts of 16 pixels of one row, both polarities
+     - ``y*8 + x[6:4]``
+     - ``4*x[3:0] + 2*p`` +: 2
+   * - ``u_membrane_bank0`` to ``u_membrane_bank3``
+     - 8-bit membranes of the eight channels of one position
+     - ``oy*16 + ox[5:2]`` in bank ``ox[1:0]``
+     - ``8*c`` +: 8
+
+The SRAM gives its read data 7.3 to 7.6 ns after the clock at the slow corner, so every SRAM output is registered
+with no logic in front, and a read at edge ``n`` is used from cycle ``n+1``. After a core reset the block writes zero
+to every word of all six SRAMs, which takes 1,024 cycles, with ``evt_ready`` low. An unoccupied tile therefore
+always reads as zero.
+
+Binning
+-------
+
+Binning is a read-modify-write of the active count bank. The word is read at edge ``n``, registered at ``n+1``, the
+new count is registered at ``n+2``, and the two changed bits are written under the bit mask at ``n+3``. Reads fall on
+one parity of cycles and writes on the other, so one event every two cycles keeps the port busy. An event whose word
+is still being written takes its old count from the pending write.
+
+Windows
+-------
+
+A window-end event waits in the input register until the previous pass and its clear are complete, the binning
+pipeline is empty, the run enable is set and initialization is done. The banks and bitmaps then swap and the pass
+starts. While the window end waits, ``evt_ready`` stays low, so no event of the next window is taken early.
+
+Pass
+----
+
+The scheduler finds the next issued output tile in raster order in one cycle with a 128-bit priority search, so a
+skipped tile costs no cycle. An issued tile takes 16 cycles, four output rows of four position pairs ``(ox, ox+1)``
+with ``ox`` even, and no cycle is lost at a tile change. The tile needs the nine count words of rows ``8*oty-1`` to
+``8*oty+7`` in word column ``otx``. Reads of rows in unoccupied input tiles are skipped, and those rows count as zero.
+The left column ``16*otx-1`` is kept from the previous tile when that tile was ``(otx-1, oty)``. Otherwise it is zero,
+because a skipped output tile ``otx-1`` implies that input tiles ``(otx-1, oty)`` and ``(otx-1, oty-1)`` are empty.
+Reading both word columns would need 18 reads in 16 cycles, which the single port cannot give.
+
+After the pass, the scheduler writes zero to the eight words of every occupied input tile of the closed bank, one
+write per cycle, and then clears the closed bitmap.
+
+Pipeline and membrane loop
+--------------------------
+
+A position pair issued in cycle ``I`` passes these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - I+1
+     - patch registers of the array load, membrane read address registered
+   * - I+2
+     - membrane banks read, array partial products and carry-save levels registered
+   * - I+3
+     - sums and membrane words registered
+   * - I+4
+     - ``m1 = sat8(m + S)`` registered
+   * - I+5
+     - ``m2`` written to the membrane bank, spike records written to the FIFO
+
+A pair with ``ox[1] = 0`` uses membrane banks 0 (lane A, position ``ox``) and 1 (lane B, position ``ox+1``), and a
+pair with ``ox[1] = 1`` uses banks 2 and 3. The scheduler issues pairs of the first kind in cycles of one parity and
+pairs of the second kind in the other, so each bank reads in one parity and writes three cycles later, in the other.
+This fixes the update to exactly three cycles after the read, and the loop cannot be pipelined further.
+
+Stall
+-----
+
+The spike FIFO holds records of one position each (``x``, ``y`` and an 8-bit channel mask) and one window-end record
+per pass. Each lane writes at most one record per cycle, and a record is written only when at least one channel
+fires. The serializer sends one spike per cycle, channels ascending within a record, lane A's record before lane
+B's. The FIFO counts its records (capacity 32) and its queued spikes (limit 200, a window-end record counting as one).
+A registered stall is set when either count, with the writes that can still arrive before the stall acts, would pass
+its limit. The stall drives the enable of every pipeline clock gate and the MEN of all six SRAMs in the same cycle,
+binning included, and ``evt_ready`` falls with it. A stalled SRAM keeps its read data, because the macro's output
+register changes only on a read.
+
+Throughput
+----------
+
+A fully occupied pass issues all 128 output tiles, which takes 128 x 16 = 2,048 cycles plus the pipeline fill and
+the drain of the FIFO. The pass time is counted from the acceptance of a window end that finds the block idle to the
+acceptance of the window-end word on ``spk_``, with ``spk_ready`` held high. The bound is 2,299 cycles, and in a pass
+that meets it the FIFO never stalls.
+
+Register port
+-------------
+
+Weights, thresholds and enables load through a four-phase request and acknowledge port on ``cfg_clk``. The
+``cfg_clk`` side registers the request and, when an access starts, loads the write bit, address and write data into
+held registers that stay unchanged until the access ends. The request level crosses a two-flop synchronizer into
+``clk``. The core samples the held fields on a newly synchronized request, performs the access and raises its
+acknowledge level, which crosses back through a two-flop synchronizer. Read data is held on the core side, in a
+register without reset, until the request falls, and is sampled into ``reg_rdata`` under the synchronized
+acknowledge. ``reg_ack`` is a ``cfg_clk`` flop, set from the synchronized acknowledge and cleared when ``reg_req``
+falls. No new access starts until the synchronized acknowledge is low again.
+
+Every register that a pass reads (weights, thresholds, channel enables) changes only between passes. A write to
+CONTROL, a THRESHOLD or a WEIGHT register waits, unacknowledged, while a pass is busy. A reload of several words is
+made with the run enable clear, which holds the next window end before its swap, so one pass always uses one
+complete set of values. The register map and the outcome of every meeting of requests are given in the interface
+document.
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released through a two-flop reset synchronizer on
+its own clock. ``test_mode`` routes each reset pin past its synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_n`` alone
+     - every core register (registers of the map, counts, bitmaps, pipeline, FIFO, stall), then all six SRAMs are
+       written to zero in 1,024 cycles; the first stage of the ``cfg_clk`` side's acknowledge synchronizer
+     - the ``cfg_clk`` side's request, held fields, last acknowledge stage, ``reg_ack`` and ``reg_rdata``
+   * - ``cfg_rst_n`` alone
+     - the ``cfg_clk`` side of the register port (request, acknowledge synchronizer, ``reg_ack``, ``reg_rdata``)
+     - every core register and all SRAM contents; the spike and event streams go on undisturbed
+
+An access caught by a core reset before its acknowledge reached the last ``cfg_clk`` stage is performed again after
+the reset. An access whose acknowledge was already in the last stage completes with the read data held before the
+reset. A core-side access that waits for a pass is cancelled when a configuration reset drops the request, and the
+core starts an access only on a newly synchronized request, so the next access is performed with its own fields
+before it is acknowledged. No port accepts a transfer while the logic behind it is in reset: ``evt_ready`` is low
+during a core reset and initialization, ``spk_valid`` is low during a core reset, and ``reg_ack`` stays low while
+the ``cfg_clk`` side is in reset.
+
+Clocks, gating and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 9.708 ns (103.0 MHz)
+     - the whole core, all six SRAMs
+   * - ``cfg_clk``
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - the ``cfg_clk`` side of the register port
+
+Every register group with an enable is clocked through an ``sce_clock_gate`` (sg13g2_slgcp_1), whose test enable is
+``scan_en``. The gates of the pipeline take the stall as their enable, so the stall net reaches tens of gates rather
+than thousands of flops.
+
+The core clock enters in the south pin channel and is carried on a buffered trunk to the centre of the logic band,
+where a balanced tree starts. Every flop and all six SRAM clock pins see at most 2.7 ns of insertion delay with at
+most 0.6 ns of skew at the slow corner. The SRAM clock pins are placed about 0.35 ns ahead of the flops' mean
+arrival. The SRAM data and mask inputs need 0.37 to 0.42 ns of hold at the fast corner and a flop gives 0.11 to
+0.15 ns, so the early SRAM clock covers most of the difference and hold buffers take the rest.
+
+In the ``shift`` mode both clock pins are driven at 25 MHz in phase, ``scan_en`` is high and ``test_mode`` bypasses
+the reset synchronizers. Scan flops are inserted after floorplanning and stitched by location into eight chains
+balanced within 10%. A lockup latch (sg13g2_dllrq_1) sits wherever a chain passes between ``clk`` and ``cfg_clk``,
+and no chain ends on a synchronizer's first stage. The SRAMs' BIST pins are tied off and A_DLY is tied high.
+
+Throughput workload
+-------------------
+
+The workload run of the testbench sends three fully occupied windows back to back. Each window holds 6 to 10
+events in every one of the 128 input tiles, at uniform pixels and polarities in shuffled order (seed 4711, about
+1,000 events). The kernels are simple feature detectors, each with one strong tap above its threshold and negative
+taps around it, so that the membranes do not build up charge from one pass to the next. Rows are listed top first
+(``ky`` = 0), entries left first (``kx`` = 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Feature
+     - Polarity 0
+     - Polarity 1
+     - Threshold
+   * - 0
+     - on centre
+     - 0 -1 0 / -1 -2 -1 / 0 -1 0
+     - -1 1 -1 / 1 4 1 / -1 1 -1
+     - 3
+   * - 1
+     - off centre
+     - -1 1 -1 / 1 4 1 / -1 1 -1
+     - 0 -1 0 / -1 -2 -1 / 0 -1 0
+     - 3
+   * - 2
+     - vertical edge, on at the right
+     - 1 0 -2 / 1 0 -3 / 1 0 -2
+     - -1 0 2 / -2 0 5 / -1 0 2
+     - 5
+   * - 3
+     - vertical edge, on at the left
+     - -2 0 1 / -3 0 1 / -2 0 1
+     - 2 0 -1 / 5 0 -2 / 2 0 -1
+     - 5
+   * - 4
+     - horizontal edge, on below
+     - 1 1 1 / 0 0 0 / -2 -3 -2
+     - -1 -2 -1 / 0 0 0 / 2 5 2
+     - 5
+   * - 5
+     - horizontal edge, on above
+     - -2 -3 -2 / 0 0 0 / 1 1 1
+     - 2 5 2 / 0 0 0 / -1 -2 -1
+     - 5
+   * - 6
+     - diagonal edge, on at the lower right
+     - 2 1 0 / 1 0 -1 / 0 -1 -2
+     - -2 -1 0 / -1 0 2 / 0 2 5
+     - 5
+   * - 7
+     - diagonal edge, on at the lower left
+     - 0 1 1 / -1 0 1 / -3 -1 0
+     - 0 -1 -2 / 2 0 -1 / 5 2 0
+     - 4
+
+All channels are enabled (CONTROL = 0x0000FF01, THRESHOLD0 = 0x05050303, THRESHOLD1 = 0x04050505).
+
+The spike pattern below is derived by the reference model with an idealized timing of one position pair per cycle,
+one spike out per cycle, and records entering the FIFO in the cycle of their pair. The largest burst is the number
+of spikes in one tile's 16 cycles. A record counts until its last spike has left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Events
+     - Spikes
+     - Records
+     - Largest burst
+     - Peak records
+     - Peak queued spikes
+   * - 1
+     - 1,038
+     - 938
+     - 857
+     - 14
+     - 5
+     - 6
+   * - 2
+     - 1,014
+     - 904
+     - 806
+     - 16
+     - 6
+     - 8
+   * - 3
+     - 1,019
+     - 879
+     - 776
+     - 15
+     - 5
+     - 7
+
+No tile gives more spikes than cycles, so the queue stays below ten spikes and drains within a cycle of the last
+pair.
+
+FIFO sizing
+-----------
+
+A fully occupied pass spends 2,048 cycles in tiles, and the bound of 2,299 leaves 251 cycles for the pipeline fill,
+the last pair's five edges to the FIFO, the output register and the drain of the queue after the last tile. One spike
+leaves per cycle, so a queue of at most 200 spikes drains in 200 cycles, and the fill and the pipeline take the
+rest. The spike limit therefore keeps any pass that never stalls under 2,300 cycles, whatever the spike pattern.
+
+Records are written at up to two per cycle and leave at one per cycle or slower, so the record count is what fills
+first when single spikes arrive in both lanes. With 32 records the FIFO rides out two full tiles of single spikes
+before it stalls. The workload's peak of 8 queued spikes and 6 records lies far inside both limits, so its passes
+never stall.
+
+A pass of back-to-back full windows is followed by its clear of 1,024 words, so the sustained rate is one full
+window in about 2,060 + 1,024 = 3,100 cycles.

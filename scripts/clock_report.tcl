@@ -1,0 +1,196 @@
+# run as: ODB=.../4_cts.odb openroad -exit -no_init scripts/clock_report.tcl
+
+# settings
+set insertion_limit 2.7
+set skew_limit 0.6
+# The SRAM lead is planned at 0.35 ns. Below 0.2 ns the hold buffers at the SRAM inputs grow, and above 0.5 ns
+# the lead takes most of the skew limit.
+set sram_lead_range {0.2 0.5}
+set ocv_derate 0.05
+set corner slow_1p08V_125C
+set sram_clock_pin A_CLK
+set hold_buffer_pattern hold*
+
+set failures 0
+proc result {status item figure} {
+  if {$status eq "FAIL"} {
+    incr ::failures
+  }
+  puts [format "%-4s %-32s %s" $status $item $figure]
+}
+
+proc judge {ok item figure} {
+  result [expr {$ok ? "PASS" : "FAIL"}] $item $figure
+}
+
+proc finish {} {
+  puts [expr {$::failures ? "clock report: $::failures failed" : "clock report: passed"}]
+  exit [expr {$::failures ? 1 : 0}]
+}
+
+# database, views and constraints
+# SDC defaults to the .sdc that the flow writes beside the database.
+if {![info exists ::env(ODB)] || ![file readable $::env(ODB)]} {
+  result FAIL database "ODB is unset or unreadable"
+  finish
+}
+if {[info exists ::env(SDC)]} {
+  set sdc $::env(SDC)
+} else {
+  set sdc [file rootname $::env(ODB)].sdc
+}
+if {![file readable $sdc]} {
+  result FAIL constraints "$sdc is unreadable"
+  finish
+}
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
+
+set libraries [list [file join $platform lib sg13g2_stdcell_$corner.lib]]
+set macro_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macro_masters [[$inst getMaster] getName] 1
+  }
+}
+foreach master [dict keys $macro_masters] {
+  lappend libraries [file join $platform lib ${master}_$corner.lib]
+}
+foreach library $libraries {
+  if {![file readable $library]} {
+    result FAIL liberty "$library is unreadable"
+    finish
+  }
+  read_liberty $library
+}
+
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set_timing_derate -early [expr {1 - $ocv_derate}]
+set_timing_derate -late [expr {1 + $ocv_derate}]
+
+# parasitics
+# SPEF replaces the placement estimate once the database is routed and extracted.
+source [file join $platform setRC.tcl]
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+  set parasitics "extracted ($::env(SPEF))"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+result INFO conditions "$corner, propagated clocks, OCV [expr {100 * $ocv_derate}]%, $parasitics"
+
+# clock tree present
+# A register clock pin on the port's own net means that no tree was built, and the figures would be ideal.
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [sta::sta_to_db_pin $pin] 1
+}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set direct 0
+    set net [[$block findBTerm [get_full_name $source]] getNet]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $register_clock_pins $iterm]} {
+        incr direct
+      }
+    }
+    judge [expr {$direct == 0}] "[get_name $clock] tree" \
+      "$direct register clock pins on the port net [get_full_name $source]"
+  }
+}
+
+# arrivals by clock and sink kind
+proc arrivals {pins} {
+  set values {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    lappend values [list $arrival [get_full_name $pin]]
+  }
+  return [lsort -real -index 0 $values]
+}
+
+proc summary {values} {
+  set sum 0.0
+  foreach entry $values {
+    set sum [expr {$sum + [lindex $entry 0]}]
+  }
+  set earliest [lindex $values 0]
+  set latest [lindex $values end]
+  return [dict create min [lindex $earliest 0] max [lindex $latest 0] mean [expr {$sum / [llength $values]}] \
+    skew [expr {[lindex $latest 0] - [lindex $earliest 0]}] first [lindex $earliest 1] last [lindex $latest 1] \
+    count [llength $values]]
+}
+
+proc judge_sinks {clock kind figures} {
+  judge [expr {[dict get $figures max] <= $::insertion_limit}] "$clock $kind insertion" [format \
+    "min %.3f mean %.3f max %.3f ns at %s, limit %.1f, %d pins" [dict get $figures min] [dict get $figures mean] \
+    [dict get $figures max] [dict get $figures last] $::insertion_limit [dict get $figures count]]
+  judge [expr {[dict get $figures skew] <= $::skew_limit}] "$clock $kind skew" [format \
+    "%.3f ns from %s to %s, limit %.1f" [dict get $figures skew] [dict get $figures first] [dict get $figures last] \
+    $::skew_limit]
+}
+
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set flop_pins {}
+  set sram_pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} {
+      if {[[[sta::sta_to_db_pin $pin] getMTerm] getName] eq $sram_clock_pin} {
+        lappend sram_pins $pin
+      }
+    } else {
+      lappend flop_pins $pin
+    }
+  }
+  if {[llength $flop_pins] == 0} {
+    result FAIL "$name flops" "no flop clock pins"
+    continue
+  }
+  if {[catch {arrivals $flop_pins} flop_values]} {
+    result FAIL "$name flops" $flop_values
+    continue
+  }
+  set flops [summary $flop_values]
+  judge_sinks $name flops $flops
+  if {[llength $sram_pins] == 0} {
+    continue
+  }
+  if {[catch {arrivals $sram_pins} sram_values]} {
+    result FAIL "$name srams" $sram_values
+    continue
+  }
+  set srams [summary $sram_values]
+  judge_sinks $name srams $srams
+  set all [summary [lsort -real -index 0 [concat $flop_values $sram_values]]]
+  judge [expr {[dict get $all skew] <= $skew_limit}] "$name flops and srams skew" [format \
+    "%.3f ns from %s to %s, limit %.1f" [dict get $all skew] [dict get $all first] [dict get $all last] $skew_limit]
+  set lead [expr {[dict get $flops mean] - [dict get $srams mean]}]
+  lassign $sram_lead_range lead_low lead_high
+  judge [expr {$lead >= $lead_low && $lead <= $lead_high}] "$name sram lead" [format \
+    "%.3f ns ahead of the flops' mean, range %.2f to %.2f" $lead $lead_low $lead_high]
+}
+
+# hold buffers
+set masters {}
+foreach inst [$block getInsts] {
+  if {[string match $hold_buffer_pattern [$inst getName]]} {
+    dict incr masters [[$inst getMaster] getName]
+  }
+}
+set count 0
+set figure {}
+dict for {master number} $masters {
+  incr count $number
+  lappend figure "$master $number"
+}
+result INFO "hold buffers" "$count named $hold_buffer_pattern ([join $figure {, }])"
+
+finish
