@@ -18,16 +18,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.708, "target_ns": 9.708},
-    {"port": "cfg_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 9.708,
+      "target_ns": 9.708
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "antlia_sce_tb",
-    "files": ["tb/antlia_sce_tb.sv"],
+    "files": [
+      "tb/antlia_sce_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=random",
@@ -39,14 +61,30 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=windows",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=tile_sweep"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/sce_model.py",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_pass_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["BSTDPG: binarized spike-timing dependent plasticity-gradient"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "BSTDPG: binarized spike-timing dependent plasticity-gradient"
+    ]
+  }
 }
