@@ -199,7 +199,8 @@ A word is transferred at a rising edge of ``clk`` where ``evt_valid`` and ``evt_
 may offer words in every cycle. ``evt_ready`` is low
 
 * while the core is in reset and during the 1,024 cycles of initialization that follow it,
-* while the spike FIFO stalls the pipeline,
+* while the spike FIFO stalls the pipeline, and while it holds more than 28 records or more than 168 queued spikes,
+  so that ``evt_ready`` can be a flop loaded ahead of the stall,
 * while the input register holds an event that will not leave at the next edge, which includes a waiting window end.
 
 A window-end word waits in the input register until the previous pass and its clear are complete, the binning
@@ -226,13 +227,16 @@ An access follows the four-phase handshake on ``cfg_clk``:
 #. The user drops ``reg_req``.
 #. The block drops ``reg_ack``. The next access may start once ``reg_ack`` is low.
 
-An access takes a few cycles of each clock when the core is free. A write to CONTROL, a THRESHOLD or a WEIGHT register
-waits, unacknowledged, while a pass is busy, and is performed after the pass. Reads never wait.
+When the core is free, ``reg_ack`` rises at the fifth or sixth ``cfg_clk`` edge after ``reg_req`` rises and falls at
+the second edge after ``reg_req`` falls. ``reg_rdata`` is loaded only when a read is acknowledged, so a write leaves it
+unchanged. A write to CONTROL, a THRESHOLD or a WEIGHT register waits, unacknowledged, while a pass is busy, and is
+performed after the pass. Reads never wait.
 
 Registers
 ---------
 
-All registers are 32 bits wide and reset to zero on ``rst_n``. ``cfg_rst_n`` does not change them. A write to an
+All registers are 32 bits wide and reset to zero on ``rst_n``, so the configuration is written again after a core
+reset. ``cfg_rst_n`` does not change them. A write to an
 address that the table does not list is acknowledged and has no effect, and a read of one returns zero. Bits that the
 table does not list read as zero and ignore writes.
 
@@ -288,19 +292,27 @@ Meeting requests
        window-end word.
    * - A full spike FIFO during a pass or during binning
      - Both stop for the cycles of the stall. No event, count or spike is lost.
-   * - ``rst_n`` during an access, before the acknowledge reached the last ``cfg_clk`` synchronizer stage
-     - The access is performed again after the reset and initialization, and its acknowledge follows. A read
-       returns the value after the reset.
+   * - ``rst_n`` during an access that the core has not yet performed, including a write waiting for a pass
+     - The access is performed after the reset with the fields held on the ``cfg_clk`` side, then acknowledged.
+   * - ``rst_n`` during an access that the core has performed, before its acknowledge reached the last ``cfg_clk``
+       synchronizer stage
+     - The acknowledge is lost and the access is performed again after the reset. A read returns the value after the
+       reset, and a write leaves the written value.
    * - ``rst_n`` during an access whose acknowledge is in the last ``cfg_clk`` stage
-     - The access completes. A read returns the data held before the reset.
+     - ``reg_ack`` rises at the first ``cfg_clk`` edge after ``rst_n`` falls, with the read data from before the reset.
+       This is the only edge at which an acknowledge can rise while a reset is asserted. A write acknowledged this way
+       is then cleared by the reset.
+   * - ``rst_n`` while ``reg_ack`` is high
+     - ``reg_ack`` stays high until ``reg_req`` falls. If the request is still high after the reset, the core performs
+       the access once more, which changes nothing for a read and rewrites the value for a write.
    * - ``cfg_rst_n`` during an access
-     - The access ends without acknowledge. A write already performed by the core stays done; one that had not
-       started or was waiting for a pass is cancelled. The register holds either its old value or the full new
-       value, never a mix.
+     - ``reg_ack`` and ``reg_rdata`` clear at once and the access ends without acknowledge. A write that the core had
+       not yet performed, including one waiting for a pass, is cancelled when the core sees the request fall, unless
+       the core performs it in the two or three ``clk`` cycles before. The register therefore holds either its old
+       value or the full new value, never a mix.
    * - An access in the first ``cfg_clk`` cycle after ``cfg_rst_n`` is released
-     - Performed normally.
-   * - An access that starts while the core is in reset or initializing
-     - Performed once the core reset is released. Writes are not delayed by initialization; the
-       acknowledge follows the access.
+     - Performed normally, with its own fields, before it is acknowledged.
+   * - An access raised during a core reset, during initialization or in the first cycle after the reset
+     - Held, then performed once the core leaves reset. Initialization does not delay it.
    * - An event offered in the first cycle after initialization
      - Taken normally.
