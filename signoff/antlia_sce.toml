@@ -25,3 +25,61 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after floorplanning; scan_out is tied low in the RTL"
+
+# scan and test ports, and the shift mode's budgets; the functional budgets are the specification's
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.4]
+output_ns = [0.0, 2.4]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 2.4]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "evt_*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "spk_*"
+modes = ["shift"]
+input_ns = [0.0, 4.9]
+output_ns = [0.0, 4.9]
+driver = "sg13g2_buf_2"
+load_ff = 50
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+
+# clocks and resets
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
