@@ -24,6 +24,7 @@ early: place
 check-floorplan: place
 	ODB=$(PLACED) FLOW_CONFIG=flow/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
 
+ci: FLOW_CORES = 8
 ci: test place early check-floorplan
 
 signoff: finish

@@ -1,0 +1,5 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+read_lef $::env(SRAM_LEF)
+read_db $::env(PICTURE_DB)
+write_def $::env(PICTURE_DEF)
