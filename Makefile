@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/antlia_sce.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test ci model cases function early check-floorplan signoff views clean
+.PHONY: test ci model cases early check-floorplan own-checks signoff views clean
 
 # the README's test command
 test: model
@@ -27,8 +27,28 @@ check-floorplan: place
 ci: FLOW_CORES = 8
 ci: test place early check-floorplan
 
+FINAL := $(FLOW_WORK)/results/ihp-sg13g2/antlia_sce/base/6_final.odb
+
+# the project's own checks on the final database
+own-checks:
+	status=0; \
+	ODB=$(FINAL) openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	ODB=$(FINAL) openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	ODB=$(FINAL) openroad -exit -no_init scripts/clock_gating_share.tcl || status=1; \
+	ODB=$(FINAL) scripts/scan_shift_sim.sh || status=1; \
+	ODB=$(FINAL) scripts/reset_xcheck.sh || status=1; \
+	exit $$status
+
+views:
+	scripts/views.sh
+
+# every result from a clean checkout; a failure is reported after all parts have run
 signoff: finish
-	signoff run $(CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS)
+	status=0; \
+	signoff run $(CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) views || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/signoff build/flow
