@@ -83,3 +83,38 @@ driver = "sg13g2_buf_2"
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_2"
+
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clk and cfg_clk, inserted with the chains"
+
+# register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.cfg_request", "u_regfile.core_ack"]
+reason = "the request and acknowledge levels of the four-phase register port, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.cfg_write", "u_cfg_port.cfg_address", "u_cfg_port.cfg_write_data"]
+reason = "fields held on the cfg_clk side for the whole access and sampled by the core only on a newly synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.core_read_data"]
+reason = "read data held by the core until the request falls and sampled into reg_rdata under the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset, asserted asynchronously and released through a reset synchronizer on each clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+modes = ["func"]
+reason = "the configuration reset, asserted asynchronously and released through a reset synchronizer on cfg_clk"
