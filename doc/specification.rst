@@ -233,11 +233,21 @@ Every register group with an enable is clocked through an ``sce_clock_gate`` (sg
 ``scan_en``. The gates of the pipeline take the stall as their enable, so the stall net reaches tens of gates rather
 than thousands of flops.
 
-The core clock enters in the south pin channel and is carried on a buffered trunk to the centre of the logic band,
-where a balanced tree starts. Every flop and all six SRAM clock pins see at most 2.7 ns of insertion delay with at
-most 0.6 ns of skew at the slow corner. The SRAM clock pins are placed about 0.35 ns ahead of the flops' mean
-arrival. The SRAM data and mask inputs need 0.37 to 0.42 ns of hold at the fast corner and a flop gives 0.11 to
-0.15 ns, so the early SRAM clock covers most of the difference and hold buffers take the rest.
+The core clock enters in the south pin channel. A root buffer at the pin drives a trunk of sg13g2_buf_16 repeaters,
+one every 400 um, up the channel to the centre of the logic band, and a spine of the same buffers runs west and east
+along the middle of the band, one every 300 um. Every clock gate is placed in the middle of its registers, and each
+gate, ungated register and SRAM hangs off the nearest spine buffer through a small tree whose leaves (sg13g2_buf_8)
+drive at most eight sinks within 250 um, the kit's fanout limit. After the tree is built, one delay cell is placed
+as high as possible on each early branch, so that every register ends within 0.08 ns of the latest one. The tree is
+built by the flow's own script rather than by the tree builder, which treated the 96 clock gates as macro sinks,
+grouped them up to 1.6 mm apart and left nets with a fanout of 16. The configuration clock gets a small tree of its
+own from the tree builder.
+
+Every flop and all six SRAM clock pins see at most 2.7 ns of insertion delay with at most 0.6 ns of skew at the
+slow corner. The SRAM clock pins are padded to about 0.35 ns ahead of the flops' mean arrival. The SRAM data and
+mask inputs need 0.37 to 0.42 ns of hold at the fast corner and a flop gives 0.11 to 0.15 ns, so the early SRAM
+clock covers most of the difference and hold buffers take the rest. About 1 mm of trunk and spine and five levels
+of buffers give an insertion delay near 2.3 ns.
 
 In the ``shift`` mode both clock pins are driven at 25 MHz in phase, ``scan_en`` is high and ``test_mode`` bypasses
 the reset synchronizers. Scan flops are inserted after floorplanning and stitched by location into eight chains
@@ -358,3 +368,62 @@ never stall.
 
 A pass of back-to-back full windows is followed by its clear of 1,024 words, so the sustained rate is one full
 window in about 2,060 + 1,024 = 3,100 cycles.
+
+Floorplan
+---------
+
+The SRAMs lie in two rows along the north and south edges of the core, north in R0 and south in MX, so that the
+pin edges of both rows face the central logic band. Data flows west to east through the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West
+     - Middle
+     - East
+   * - north (R0)
+     - ``u_count_bank0``
+     - ``u_membrane_bank0``
+     - ``u_membrane_bank1``
+   * - south (MX)
+     - ``u_count_bank1``
+     - ``u_membrane_bank2``
+     - ``u_membrane_bank3``
+
+The count banks take the west ends, with binning, the scheduler and the window buffer beside them and the event pins
+on the west edge. Membrane banks 0 and 2 face each other across lane A near the middle, and banks 1 and 3 across lane
+B at the east end, with the FIFO and the spike pins on the east edge. The south row leaves one pin channel between
+``u_count_bank1`` and ``u_membrane_bank2`` for the register port, scan, test, clock and reset pins (97 pins) and the
+clock trunk. The macros block Metal1 to Metal4, so no signal crosses them.
+
+The outline follows from the trial netlist. Six macros of 784.48 x 336.46 um take 1,583,677 um2, and the standard
+cells of the trial synthesis, without synthesis buffers, 383,252 um2. At 53% utilization the core is then
+3,711,187 um2. A macro row is three SRAMs and two gaps, and two neighbouring SRAMs must stand 3.2 um apart, because
+their wells reach their side edges and the deck's NBL.c rule then asks 3.2 um. The row is 2,356.6 um long, and a
+channel of 75 um needs a core 2,431.6 um wide, so the aspect is 1.60, the top of the allowed range of 1.5 to 1.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core
+     - 2,437.0 x 1,523.3 um, aspect 1.600
+   * - die
+     - 2,446.6 x 1,530.9 um
+   * - utilization at the trial netlist
+     - 53.0%
+   * - south pin channel
+     - 80.3 um
+   * - logic band between the macro rows
+     - 850.4 um
+
+The first global route with a 50 um channel overflowed in and beside the channel, which set the wider channel.
+
+The power grid has Metal1 rails and vertical TopMetal1 straps over the whole core, with the block's supply pins on
+TopMetal1 where the chip joins it from TopMetal2. A macro grid per row places Metal5 straps across the SRAMs' Metal4
+supply pins: two VDD and VSS pairs inside the 38.8 um strip along the pin edge that carries the periphery supply
+(``VDD!``), and six pairs over the array (``VDDARRAY!``, joined to ``VDD``, and ``VSS!``). Metal5 straps over the
+standard-cell rows were left out, because the grid tool could not join them to the rails in the pin channel; the
+TopMetal1 straps reach the rails directly. Signals use Metal2 to Metal5.
