@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 8
 
 # the README's test command
 test: model
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
 
 model:
 	python3 model/test_sce_model.py

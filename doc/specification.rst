@@ -427,3 +427,9 @@ supply pins: two VDD and VSS pairs inside the 38.8 um strip along the pin edge t
 (``VDD!``), and six pairs over the array (``VDDARRAY!``, joined to ``VDD``, and ``VSS!``). Metal5 straps over the
 standard-cell rows were left out, because the grid tool could not join them to the rails in the pin channel; the
 TopMetal1 straps reach the rails directly. Signals use Metal2 to Metal5.
+
+RTL freeze
+----------
+
+The RTL is frozen from run r05 on. A later change to it needs a reason from a report, a review or a failing test,
+and the outline given under Floorplan stays as it is.

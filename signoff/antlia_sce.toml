@@ -4,10 +4,13 @@ design = "design.json"
 # a full-size flat block takes several times the default tool time
 patience = 4
 
+[vars]
+results = "build/flow/results/ihp-sg13g2/antlia_sce/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/antlia_sce/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/antlia_sce/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/antlia_sce/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -46,13 +46,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's self-test, `signoff run signoff/antlia_sce.toml --only lock,design,bench,mutants`, the
+It runs the reference model's self-test, `signoff run signoff/antlia_sce.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement, `signoff run --early` on the placed database and `scripts/check_floorplan.tcl`, which
 holds the placed design and the flow's settings to the floorplan and scan targets. Other targets:
 
 | Target | Does |
 |---|---|
-| `make test` | model self-test, lock, design, bench and mutants |
+| `make test` | model self-test, lock, design, bench, coverage and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `place_repair_timing`, `cts`, `route`, `finish` | the flow stages, into `build/flow` |
 | `make signoff` | the flow to GDS and the whole sign-off run |
