@@ -2,9 +2,9 @@ Runs
 ====
 
 Each row is one flow run of the full design at 9.708 ns. Timing is at the slow corner with 5% derates and 0.3 ns of
-setup uncertainty, from the flow's own reports (placement estimate or global-route parasitics), so it is not a
-sign-off figure. Overflow is the global router's total, DRC the detailed router's final count, and area the
-standard-cell area after the last stage reached.
+setup uncertainty. A figure marked sign-off comes from ``signoff run`` on that run's database, one marked flow from
+the flow's own final report. Overflow is the global router's total, DRC the detailed router's final count and the
+deck's markers, and area the standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -14,7 +14,7 @@ standard-cell area after the last stage reached.
      - Stage reached
      - WNS (ns)
      - TNS (ns)
-     - Hold
+     - Hold (ns)
      - Overflow
      - DRC
      - Cell area (um2)
@@ -22,7 +22,7 @@ standard-cell area after the last stage reached.
    * - r01
      - b915c3e
      - global route (failed)
-     - -0.03 after placement repair
+     - -0.03 (placement repair)
      - -0.03
      - not read
      - 512
@@ -30,12 +30,42 @@ standard-cell area after the last stage reached.
      - 486,263
      - r01_trial_placement.rst
    * - r02
-     - see record
-     - global route
-     - 0.00
-     - 0.00
+     - d8bd80e
+     - GDS, full sign-off
+     - -0.892 (sign-off)
+     - -0.27 (flow)
+     - -0.111 (sign-off, fast)
+     - 0
+     - 0 router, 20 deck (NBL.c, NBL.d, NW.b1)
+     - 555,930
+     - r02_channel.rst
+   * - r03
+     - 8cc9645
+     - GDS, sign-off timing
+     - -1.033 (sign-off)
+     - -0.43 (flow)
+     - -0.053 (sign-off, fast)
+     - 0
+     - 0 router, deck not run
+     - not read
+     - r03_clock_tree.rst
+   * - r04
+     - 84e927f
+     - GDS
+     - -2.23 (flow, after the repair)
+     - -432.94 (flow)
      - 0 violations (flow)
      - 0
-     - running
-     - 485,885
-     - r02_channel.rst
+     - 0 router, deck not run
+     - not read
+     - r04_route_repair.rst
+   * - r05
+     - 5a72f0a
+     - GDS, full sign-off
+     - -0.525 (sign-off)
+     - 0.00 (flow)
+     - met (sign-off, all corners)
+     - 0
+     - 0 router, deck see record
+     - see record
+     - r05_signoff.rst

@@ -5,34 +5,37 @@ Antlia-SCE is the spike-count convolution engine of an event-vision processor: t
 3x3, stride-2 kernel for eight channels, and integrates the sums into integrate-and-fire neurons whose spikes leave on
 a stream. It is one flat hard macro, `antlia_sce`, on IHP SG13G2 at 103 MHz, with six 1024x64 SRAMs.
 
-![Placed layout after the clock tree, run r02](doc/antlia_sce_placed.png)
+![Routed layout, run r05](doc/antlia_sce_layout.png)
 
-The picture shows run r02 after the clock tree: the two SRAM rows with their Metal5 macro grid (blue), the TopMetal1
-straps (orange), the logic band between them and the south pin channel.
+The picture shows run r05: the two SRAM rows with their Metal5 macro grid (blue), the TopMetal1 straps (orange), the
+logic band between them and the south pin channel.
 
 ## Status
 
-The full-size RTL passes every bench run against the reference model, and mutants run in CI. The design is placed on
-the designed floorplan and globally routed with no overflow. It is **not signed off**: the clock tree misses the
-insertion limit, and routing, GDS and the full sign-off run are still open. Figures below are from the commit that
-carries this README unless the run says otherwise.
+The RTL is frozen. The full-size design passes every bench run against the reference model, mutants and coverage
+run in CI, and the block is routed to GDS with no overflow and no router violation. It is **not signed off**: the
+last full sign-off run (r05) left setup, one load and three antenna nets open, and the project's clock report
+fails the skew between the SRAMs and the latest register. Every open item stands in `signoff/pending` with its
+figure. Figures are from the run named in the table.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 9.708 ns, WNS >= 0 | WNS 0.00 ns, TNS 0.00 ns (flow, global-route parasitics) | r02 |
+| Core clock, setup at the slow corner | 9.708 ns, WNS >= 0 | WNS -0.525 ns, 9 of 8,151 endpoints | sign-off, r05 |
+| Hold at every corner | >= 0 | met | sign-off, r05 |
 | Placed setup, before the tree | within 5% of the period (-0.49 ns) | WNS -0.04 ns after placement repair | r02 |
-| Hold at the fast corner | >= 0 | 0 violations in the flow's report; sign-off not run | r02 |
-| Clock insertion, every flop and SRAM | <= 2.7 ns | 3.15 ns max with the stock tree | r01 |
-| Clock skew | <= 0.6 ns | 0.57 ns with the stock tree | r01 |
-| Pass cycles, fully occupied window | <= 2,299 | 2,067 | bench `+test=workload` |
+| Clock insertion, every flop and SRAM | <= 2.7 ns | 2.35 ns max to flops, 1.58 ns to SRAMs | own clock report, r05 |
+| Clock skew, flops and SRAMs | <= 0.6 ns | 0.27 ns among flops, 0.79 ns SRAM to latest flop | own clock report, r05 |
+| Pass cycles, fully occupied window | <= 2,299 | 2,068 | bench `+test=workload` |
 | Cycles with the FIFO full in the workload | 0 | 0 | bench `+test=workload` |
 | Sustained rate, back-to-back full windows | about 3,100 cycles | 3,082 | bench `+test=workload` |
-| Size | about 32,000 cells | 24,382 at synthesis without the 4,668 synthesis buffers; 31,000 placed | r01, r02 |
-| Outline | about 1.5:1 at 53% | core 2,435.5 x 1,523.3 um, aspect 1.599, 52.9% at the trial netlist | r02 |
-| South pin channel | >= 50 um | 81.5 um | r02 |
-| Scan | eight chains within 10% | 448 to 449 registers, 0.2% | r02 |
-| Static IR drop | <= 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Size | about 32,000 cells | 24,696 at synthesis without synthesis buffers; about 33,700 placed with repair and clock cells | r03, r05 |
+| Outline | about 1.5:1 at 53% | core 2,437.0 x 1,523.3 um, aspect 1.600, 53.0% at the trial netlist | r03 |
+| South pin channel | >= 50 um | 80.3 um | r03 |
+| Scan | eight chains within 10% | 450 or 451 registers each | r05 |
+| Static IR drop | <= 3% per rail | passed | sign-off, r05 |
+| LVS | clean | passed | sign-off, r05 |
+| DRC | clean | see r05's record | sign-off, r05 |
+| Antennas | clean | 3 nets over | sign-off, r05 |
 
 The run records are in [runs/](runs/runs.rst).
 
@@ -55,18 +58,19 @@ holds the placed design and the flow's settings to the floorplan and scan target
 | `make test` | model self-test, lock, design, bench, coverage and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `place_repair_timing`, `cts`, `route`, `finish` | the flow stages, into `build/flow` |
-| `make signoff` | the flow to GDS and the whole sign-off run |
+| `make signoff` | the flow to GDS, the whole sign-off run, the project's own checks and the hand-off views |
+| `make own-checks` | floorplan, clock, clock-gating, scan shift and reset checks on the final database |
 
 ## Contents
 
 | Folder | Holds |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/`, `tests/` | the self-checking testbench, its case generator and cases |
+| `tb/`, `tests/` | the self-checking testbench, its case generator and cases, the scan and reset benches |
 | `model/` | the bit-exact reference model, its self-test and the throughput workload |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the flow settings and its Tcl hooks by stage |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | the sign-off configuration and the specification's limits |
+| `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | the specification, the interface and the design review |
 | `runs/` | the runs table and run records |
