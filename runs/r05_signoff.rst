@@ -17,7 +17,8 @@ Sign-off
 
 ``signoff run signoff/antlia_sce.toml --record`` passed lock, size, structure, placement, grid, crossings (7 of 7),
 parasitics, corners, equiv, design, macros, bench, clocks, constrained, sdc, exceptions, rtl, coverage, gatesim
-(22 of 22), power, ir, routing, mutants and lvs. Hold was met at every corner in both modes. It failed::
+(22 of 22), power, ir, routing, mutants, lvs and drc (main and extra rules, 1,156 s, so the 3.2 um gap cleared
+r02's well faults). Hold was met at every corner in both modes, with 0.089 ns to spare. It failed::
 
     FAIL antenna     3 nets break an antenna rule: u_conv_array.weights[95] on Metal4 (ratio 201.92),
                      net7417 on Metal3 at fanout4477/A (ratio 766.26), net7419 on Metal4 at

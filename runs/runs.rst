@@ -66,6 +66,6 @@ deck's markers, and area the standard-cell area.
      - 0.00 (flow)
      - met (sign-off, all corners)
      - 0
-     - 0 router, deck see record
-     - see record
+     - 0 router, 0 deck
+     - 533,090
      - r05_signoff.rst

@@ -34,7 +34,7 @@ figure. Figures are from the run named in the table.
 | Scan | eight chains within 10% | 450 or 451 registers each | r05 |
 | Static IR drop | <= 3% per rail | passed | sign-off, r05 |
 | LVS | clean | passed | sign-off, r05 |
-| DRC | clean | see r05's record | sign-off, r05 |
+| DRC | clean | passed (main and extra rules) | sign-off, r05 |
 | Antennas | clean | 3 nets over | sign-off, r05 |
 
 The run records are in [runs/](runs/runs.rst).
