@@ -140,7 +140,9 @@ A position pair issued in cycle ``I`` passes these edges:
    * - I+4
      - ``m1 = sat8(m + S)`` registered
    * - I+5
-     - ``m2`` written to the membrane bank, spike records written to the FIFO
+     - ``m2`` written to the membrane bank, spike records registered
+   * - I+6
+     - spike records written to the FIFO
 
 A pair with ``ox[1] = 0`` uses membrane banks 0 (lane A, position ``ox``) and 1 (lane B, position ``ox+1``), and a
 pair with ``ox[1] = 1`` uses banks 2 and 3. The scheduler issues pairs of the first kind in cycles of one parity and
@@ -163,7 +165,8 @@ Throughput
 ----------
 
 A fully occupied pass issues all 128 output tiles, which takes 128 x 16 = 2,048 cycles plus the pipeline fill and
-the drain of the FIFO. The pass time is counted from the acceptance of a window end that finds the block idle to the
+the drain of the FIFO. The workload run measures 2,068 cycles, of which 8 or 9 pass before the first pair and the
+rest after the last pair. The pass time is counted from the acceptance of a window end that finds the block idle to the
 acceptance of the window-end word on ``spk_``, with ``spk_ready`` held high. The bound is 2,299 cycles, and in a pass
 that meets it the FIFO never stalls.
 
@@ -357,7 +360,7 @@ FIFO sizing
 -----------
 
 A fully occupied pass spends 2,048 cycles in tiles, and the bound of 2,299 leaves 251 cycles for the pipeline fill,
-the last pair's five edges to the FIFO, the output register and the drain of the queue after the last tile. One spike
+the last pair's six edges to the FIFO, the output register and the drain of the queue after the last tile. One spike
 leaves per cycle, so a queue of at most 200 spikes drains in 200 cycles, and the fill and the pipeline take the
 rest. The spike limit therefore keeps any pass that never stalls under 2,300 cycles, whatever the spike pattern.
 
