@@ -32,7 +32,7 @@ FINAL := $(FLOW_WORK)/results/ihp-sg13g2/antlia_sce/base/6_final.odb
 # the project's own checks on the final database
 own-checks:
 	status=0; \
-	ODB=$(FINAL) openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	ODB=$(FINAL) STAGE=final openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
 	ODB=$(FINAL) SPEF=$(FLOW_WORK)/results/ihp-sg13g2/antlia_sce/base/6_final.spef openroad -exit -no_init scripts/clock_report.tcl || status=1; \
 	ODB=$(FINAL) openroad -exit -no_init scripts/clock_gating_share.tcl || status=1; \
 	ODB=$(FINAL) scripts/scan_shift_sim.sh || status=1; \

@@ -122,9 +122,16 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-judge [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization [format \
-  "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f +- %.0f" \
+set utilization_figure [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f +- %.0f" \
   $utilization $cell_area $macro_area $core_area $utilization_target $utilization_tolerance]
+
+# The target is the starting utilization. A database after the clock tree and repair (STAGE=final) only reports
+# it, since the tree and the hold buffers come on top.
+if {[info exists ::env(STAGE)] && $::env(STAGE) eq "final"} {
+  result INFO utilization $utilization_figure
+} else {
+  judge [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization $utilization_figure
+}
 
 # outline
 lassign $aspect_range aspect_low aspect_high
