@@ -434,5 +434,5 @@ TopMetal1 straps reach the rails directly. Signals use Metal2 to Metal5.
 RTL freeze
 ----------
 
-The RTL is frozen from run r05 on. A later change to it needs a reason from a report, a review or a failing test,
+The RTL is frozen from run r06 on. A later change to it needs a reason from a report, a review or a failing test,
 and the outline given under Floorplan stays as it is.

@@ -69,3 +69,13 @@ deck's markers, and area the standard-cell area.
      - 0 router, 0 deck
      - 533,090
      - r05_signoff.rst
+   * - r06
+     - 8b509d8
+     - GDS, full sign-off
+     - 0.020 (sign-off)
+     - 0.00 (flow)
+     - 0.079 (sign-off, worst corner)
+     - 0
+     - 0 router, deck see record
+     - see record
+     - r06_signoff.rst

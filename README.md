@@ -5,37 +5,38 @@ Antlia-SCE is the spike-count convolution engine of an event-vision processor: t
 3x3, stride-2 kernel for eight channels, and integrates the sums into integrate-and-fire neurons whose spikes leave on
 a stream. It is one flat hard macro, `antlia_sce`, on IHP SG13G2 at 103 MHz, with six 1024x64 SRAMs.
 
-![Routed layout, run r05](doc/antlia_sce_layout.png)
+![Routed layout, run r06](doc/antlia_sce_layout.png)
 
-The picture shows run r05: the two SRAM rows with their Metal5 macro grid (blue), the TopMetal1 straps (orange), the
+The picture shows run r06: the two SRAM rows with their Metal5 macro grid (blue), the TopMetal1 straps (orange), the
 logic band between them and the south pin channel.
 
 ## Status
 
 The RTL is frozen. The full-size design passes every bench run against the reference model, mutants and coverage
-run in CI, and the block is routed to GDS with no overflow and no router violation. It is **not signed off**: the
-last full sign-off run (r05) left setup, one load and three antenna nets open, and the project's clock report
-fails the skew between the SRAMs and the latest register. Every open item stands in `signoff/pending` with its
-figure. Figures are from the run named in the table.
+run in CI, and the block is routed to GDS. In the last full sign-off run (r06) every check of `signoff` passed
+except for rows of `signoff/pending` that the run before had left, and a run of those groups without them passed.
+It is **not signed off**: the project's clock report finds 0.664 ns between the SRAM clock pins and the latest
+register, against 0.6 ns, which stands in `signoff/pending`, and no single `signoff` run has yet given SIGNOFF PASS.
+Figures are from the run named in the table.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 9.708 ns, WNS >= 0 | WNS -0.525 ns, 9 of 8,151 endpoints | sign-off, r05 |
-| Hold at every corner | >= 0 | met | sign-off, r05 |
+| Core clock, setup at the slow corner | 9.708 ns, WNS >= 0 | +0.020 ns | sign-off, r06 |
+| Hold at every corner | >= 0 | +0.079 ns | sign-off, r06 |
 | Placed setup, before the tree | within 5% of the period (-0.49 ns) | WNS -0.04 ns after placement repair | r02 |
-| Clock insertion, every flop and SRAM | <= 2.7 ns | 2.35 ns max to flops, 1.58 ns to SRAMs | own clock report, r05 |
-| Clock skew, flops and SRAMs | <= 0.6 ns | 0.27 ns among flops, 0.79 ns SRAM to latest flop | own clock report, r05 |
+| Clock insertion, every flop and SRAM | <= 2.7 ns | 2.48 ns max to flops, 1.90 ns max to SRAMs | own clock report, r06 |
+| Clock skew, flops and SRAMs | <= 0.6 ns | 0.22 ns among flops, 0.664 ns SRAM to latest flop (open) | own clock report, r06 |
 | Pass cycles, fully occupied window | <= 2,299 | 2,068 | bench `+test=workload` |
 | Cycles with the FIFO full in the workload | 0 | 0 | bench `+test=workload` |
 | Sustained rate, back-to-back full windows | about 3,100 cycles | 3,082 | bench `+test=workload` |
-| Size | about 32,000 cells | 24,696 at synthesis without synthesis buffers; about 33,700 placed with repair and clock cells | r03, r05 |
+| Size | about 32,000 cells | 24,696 at synthesis without the synthesis buffers; 29,146 synthesized cells counted by sign-off | r03, sign-off r05 |
 | Outline | about 1.5:1 at 53% | core 2,437.0 x 1,523.3 um, aspect 1.600, 53.0% at the trial netlist | r03 |
 | South pin channel | >= 50 um | 80.3 um | r03 |
-| Scan | eight chains within 10% | 450 or 451 registers each | r05 |
-| Static IR drop | <= 3% per rail | passed | sign-off, r05 |
-| LVS | clean | passed | sign-off, r05 |
+| Scan | eight chains within 10% | 455 or 456 registers each, shift simulation passes | r06 |
+| Static IR drop | <= 3% per rail | passed | sign-off, r06 |
+| LVS | clean | passed | sign-off, r06 |
 | DRC | clean | passed (main and extra rules) | sign-off, r05 |
-| Antennas | clean | 3 nets over | sign-off, r05 |
+| Antennas | clean | passed | sign-off, r06 |
 
 The run records are in [runs/](runs/runs.rst).
 
