@@ -19,10 +19,12 @@ Flow
 Sign-off
 --------
 
-Every check passed except the rows of ``signoff/pending`` that r05 had left and that nothing failed under any
-more (antenna nets, two capacitance items and setup), which the tool asks to remove::
+Every check passed, drc with the main and extra rules among them (1,267 s), except the rows of
+``signoff/pending`` that r05 had left and that nothing failed under any more (antenna nets, two capacitance items
+and setup), which the tool asks to remove::
 
     fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+    SIGNOFF FAIL antlia_sce (not signed off): 26 passed; failed: antenna, slack, electrical
 
 With the rows removed, a run of those three groups on the same database gave::
 

@@ -76,6 +76,6 @@ deck's markers, and area the standard-cell area.
      - 0.00 (flow)
      - 0.079 (sign-off, worst corner)
      - 0
-     - 0 router, deck see record
-     - see record
+     - 0 router, 0 deck
+     - 552,020
      - r06_signoff.rst

@@ -29,13 +29,13 @@ Figures are from the run named in the table.
 | Pass cycles, fully occupied window | <= 2,299 | 2,068 | bench `+test=workload` |
 | Cycles with the FIFO full in the workload | 0 | 0 | bench `+test=workload` |
 | Sustained rate, back-to-back full windows | about 3,100 cycles | 3,082 | bench `+test=workload` |
-| Size | about 32,000 cells | 24,696 at synthesis without the synthesis buffers; 29,146 synthesized cells counted by sign-off | r03, sign-off r05 |
+| Size | about 32,000 cells | 24,696 at synthesis without the synthesis buffers; 29,610 synthesized cells counted by sign-off | r03, sign-off r06 |
 | Outline | about 1.5:1 at 53% | core 2,437.0 x 1,523.3 um, aspect 1.600, 53.0% at the trial netlist | r03 |
 | South pin channel | >= 50 um | 80.3 um | r03 |
 | Scan | eight chains within 10% | 455 or 456 registers each, shift simulation passes | r06 |
 | Static IR drop | <= 3% per rail | passed | sign-off, r06 |
 | LVS | clean | passed | sign-off, r06 |
-| DRC | clean | passed (main and extra rules) | sign-off, r05 |
+| DRC | clean | passed (main and extra rules) | sign-off, r06 |
 | Antennas | clean | passed | sign-off, r06 |
 
 The run records are in [runs/](runs/runs.rst).
