@@ -79,3 +79,13 @@ deck's markers, and area the standard-cell area.
      - 0 router, 0 deck
      - 552,020
      - r06_signoff.rst
+   * - r07
+     - 8b509d8, lead 0.4
+     - detailed route (repair crashed)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - r07_lead.rst
