@@ -15,11 +15,12 @@ Before the repair, with OpenRCX's extraction of the routed database::
     worst slack min -0.53
     u_membrane_bank2.u_macro/A_DIN[15]   required 2.61   actual 2.07   -0.53 (VIOLATED)
 
-At the slow corner the launching register's clock arrived at 1.53 ns and the SRAM's at 1.58 ns, against 2.09 ns
-and 2.00 ns in the placement estimate on which the tree had been balanced. The estimate puts register clock pins
-about 0.75 ns and SRAM clock pins about 0.42 ns later than the extraction, so the SRAM lead of 0.33 ns in the
-estimate was close to zero after routing, while the SRAM's hold time at the slow corner is 1.02 ns. The sign-off
-extraction of r03 agreed with OpenRCX (clock arrival 1.60 ns at the slow corner).
+At the slow corner, in this hold path, the launching register's clock arrived at 1.53 ns and the SRAM's at
+1.58 ns, against 2.09 ns and 2.00 ns in the placement estimate on which the tree had been balanced, so the SRAM
+lead of 0.33 ns in the estimate was gone in this path, while the SRAM's hold time at the slow corner is 1.02 ns.
+The project's clock report on the final extraction of r05 and r06 later put the registers' mean arrival at 2.2 to
+2.4 ns, close to the estimate, so the difference lies in some branches' early arrivals rather than in the whole
+tree. Its cause was not found, and the lead was set by the runs that followed.
 
 What the repair did
 -------------------
@@ -39,7 +40,7 @@ on setup-critical paths (a delay cell driving five loads at 0.96 ns of slew). Th
 Fixes for r05
 -------------
 
-* The tree is balanced for an SRAM lead of 0.68 ns in the estimate, which gives the planned 0.35 ns after routing
-  by the bias measured above.
+* The tree is balanced for an SRAM lead of 0.68 ns in the estimate, to see whether a larger lead clears hold at
+  the SRAM inputs after routing.
 * The repair after routing works on the global-route estimate, as the flow's own repairs do, and routes again only
   when it changed a net.
