@@ -1,0 +1,248 @@
+Verification
+============
+
+``antlia_sce`` is verified at its ports by one self-checking testbench, ``antlia_sce_tb``, against the bit-exact
+reference model in Python. The bench drives only the ports of the single instance ``dut``. Sign-off rejects a
+bench that reaches inside the design, so every check below is stated in terms of the ports, the clocks and the
+words that the model expects. Sign-off builds the bench with Verilator and runs it once for each run named in the
+design's JSON file, and a run passes when its last line is ``BENCH PASS``.
+
+Testbench
+---------
+
+``clk`` runs at 9.708 ns and ``cfg_clk`` at 40 ns. The first ``cfg_clk`` edge comes at 13.371 ns, so the edges of
+the two clocks never meet and the phase between them is the same in every run. Inputs are driven and outputs
+sampled at the falling edge of their clock. A watchdog fails a run that makes no progress (no event taken, no word
+received, no register access completed) for 40,000 core cycles, or that runs past 400,000 cycles.
+
+Each run plays one or more cases. A case is a command stream and the list of spike words that the reference model
+gives for it, written to ``tests/cases`` by the case generator (``make cases``), which is committed with them. The
+generator keeps the model in step with every command, so the expected words include the effect of every write and
+window end in the order that the bench performs them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Bench action
+   * - write
+     - Waits until every queued event is taken and, while the run enable is set, until no window end waits. Then
+       it writes the register and records the value that a read must return.
+   * - event
+     - Offers a pixel event after a random gap of up to the run's gap in cycles.
+   * - window end
+     - Offers a window-end word. In the workload run it waits for the previous pass's window-end word first.
+   * - barrier
+     - Waits for every event and window-end word, polls STATUS until pass busy and clear busy are clear, and
+       checks STATUS. In the registers run it also reads back the registers.
+   * - write at once
+     - Writes a register that no pass reads while a pass is busy, then reads STATUS, which must still show pass
+       busy.
+   * - hold ready
+     - Waits for every window-end word so far, then holds ``spk_ready`` low.
+   * - stall check
+     - Arms the stall probe and holds the commands behind it until the probe starts.
+
+These checks apply in every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Check
+   * - ``spk_``
+     - Every word equals the model's next word, and no word follows the last. A word offered with ``spk_valid``
+       stays unchanged until it is taken. ``spk_valid`` is low during a core reset.
+   * - ``evt_``
+     - ``evt_ready`` is low during a core reset and for 1,024 cycles after it. It is never low with an event
+       offered while no pass runs and no window end waits, apart from the cycle after an accepted event.
+   * - ``reg_``
+     - ``reg_ack`` is low during a configuration reset, rises only while ``reg_req`` is high, and does not rise
+       later than the first ``cfg_clk`` edge of a core reset. Reads at a barrier return the last written value
+       under the register's mask, zero for an unlisted address, and STATUS as the interface document gives it.
+   * - ``reg_``, latency
+     - On a free core, ``reg_ack`` rises at the fifth or sixth ``cfg_clk`` edge after ``reg_req`` rises. On
+       every acknowledged access that no configuration reset ends, it falls at the second edge after ``reg_req``
+       falls (Interface, Register port).
+
+The core counts as free for an access that meets no reset of either clock domain, starts more than four core
+cycles after a core reset ends, and sees no window end taken before it is acknowledged. A write to CONTROL, a
+THRESHOLD or a WEIGHT register must also start with no pass open and no window end waiting. Because the phase between the clocks is fixed, every checked access of
+these runs is acknowledged at the fifth edge, and the sixth is not reached.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+     - ``spk_ready``
+     - Adds
+   * - ``random``
+     - eight windows on random and block-shaped tile sets, random weights and thresholds, a register write after
+       each window
+     - high in 60% of cycles
+     - event gaps of up to three cycles
+   * - ``workload``
+     - the throughput workload of the specification, three fully occupied windows
+     - high
+     - the figures ``pass_cycles`` and ``fifo_full_cycles``, which sign-off holds to the specification's goals,
+       and ``window_cycles`` and ``pass_spikes``
+   * - ``ready_alternate``
+     - three windows with mostly positive weights and low thresholds
+     - toggles every cycle
+     -
+   * - ``ready_low``
+     - two such windows, then the stall probe
+     - low for 700 to 1,500 cycles, high for 20 to 120
+     - the pipeline must stall, and the stall probe must run
+   * - ``event_rate``
+     - four windows of 600 events on repeated pixels and their neighbours, for saturation and the pending-write
+       bypass
+     - low for 60 to 400 cycles, high for 5 to 60
+     - events offered in every cycle, and an event must be taken as a stall begins
+   * - ``registers``
+     - every register and unlisted address, writes issued during passes, a full reload with the run enable clear
+     - high in 80% of cycles
+     - STATUS polled during passes must show pass busy and clear busy, a write must wait at least 200 cycles for
+       a pass, and every address is read back at the end
+   * - ``core_reset``
+     - five cases of three windows
+     - high in 80% of cycles
+     - ``rst_n`` during a pass, a read, a write and a write that waits for a pass, then 24 resets stepped 7 ns
+       apart across one access, which must reach both outcomes of the interface document
+   * - ``cfg_reset``
+     - one case of six windows
+     - high in 80% of cycles
+     - ``cfg_rst_n`` in the same four places and the same sweep, and an access in the first cycle after each
+       release
+   * - ``windows``
+     - the first window end during initialization, back-to-back and empty windows, corner tiles, skipped tiles
+       after the thresholds drop
+     - high in 70% of cycles
+     - the first window end must be taken in the first cycle after initialization
+   * - ``extremes``
+     - sums at both ends of their range, thresholds of 0 and 127, channels disabled
+     - high in 50% of cycles
+     -
+   * - ``tile_sweep``
+     - one event in every input tile in turn, 128 passes, channel 0 firing at every issued position
+     - high in 90% of cycles
+     - a tile that the search or the clear misses changes the words
+
+Stall probe
+-----------
+
+The specification (Antlia-SCE specification, Stall) has the registered stall drive every pipeline clock gate and
+``evt_ready`` fall with it. The stall is not a port, so the probe provokes one that the ports imply. After a
+barrier, ``spk_ready`` is held low and one window is sent whose pass must give more words than the FIFO's 200
+spikes and the output register can hold. Its events lie in the corner input tile (7, 15), which issues one output
+tile. With no weight and threshold 0 on all eight channels, every one of its 32 positions fires on every channel,
+which gives 256 words. The generator refuses the case if the pass gives 201 words or fewer, and the bench checks
+the count again from the expected words.
+
+A pass that never stalls ends within the specification's pass bound of 2,299 cycles. A pass that cannot place its
+words in the FIFO must therefore have set the stall by then, and the stall then holds, because no word leaves while
+``spk_ready`` is low. From 2,300 cycles after the window end is taken, the bench offers the next window's first
+event and requires ``evt_ready`` to be low for 300 cycles. The input register is empty at that point, since nothing
+was offered after the window end, so ``evt_ready`` has only the stall to follow.
+``spk_ready`` is then released, the event is taken when the FIFO drains, and it counts in the next window.
+
+Coverage
+--------
+
+Sign-off counts the lines and branches of the RTL that all runs together reach. The function groups of sign-off
+(lock, design, bench, coverage and mutants, as CI runs them) on the frozen RTL of r06 with this bench give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Covered
+   * - lines
+     - 514 of 514 (100%)
+   * - branches
+     - 181 of 182 (99.5%)
+
+The branch not reached is the ``test_mode`` arm of ``sce_reset_sync``, because the bench holds ``test_mode`` low.
+The scan shift simulation drives it high.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, each one bit of an operator, condition,
+constant or register inverted or stuck, or a lost reset, and replays the runs on each. It asks for 26 of 30 and 14
+of 20 to be caught. The same sign-off run gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Set aside
+     - Survived
+   * - all modules
+     - 26 of 30 (86.7%)
+     - 1
+     - 4
+   * - control logic
+     - 18 of 20 (90%)
+     - 0
+     - 2
+
+The mutant set aside keeps a clock gate's test enable low, which shows only in scan shift. No port behaviour that
+the specification or the interface document fixes can show any of the survivors below, so they stay listed with
+the reason. Mutants 9, 95 and 99 change only an SRAM's pins in idle cycles, and mutant 18 inverts
+one address bit at every access. Sign-off sets such mutants aside by rule when its analysis establishes it, which
+it does not on this design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 9
+     - The enable of ``u_count_bank1`` is held high outside initialization, so the bank reads at its current
+       address in every cycle that neither binning nor the scheduler uses.
+     - Binning and the window buffer use a read register only in the cycle after it has loaded their own read.
+       An extra read at that edge changes the macro's output, which reaches the register only at the next edge,
+       after the use. No read is made in a stall. No document fixes the SRAM enables of idle cycles, so only
+       power changes.
+   * - 95
+     - Binning's count enable is stuck high, so the active count bank reads in every cycle without a stall.
+     - As for mutant 9.
+   * - 99
+     - The enable of membrane banks 0 and 1 is stuck high, so they read whenever they do not write.
+     - As for mutant 9. The neuron lanes use a membrane read register only in the cycle after it has loaded
+       their own read.
+   * - 12
+     - The read register of ``u_membrane_bank0`` also loads in stalled cycles.
+     - The macro's enable stays low in a stall, so its output does not change, and the register holds at the end
+       of the stall the value that it would load at the first edge after it. Every register that uses it is
+       stopped by the stall.
+   * - 18
+     - Bit 6 of the address of membrane banks 2 and 3 (bit 2 of the output row) is inverted at every read and
+       write.
+     - The membranes are only moved to other words, the same for reads and writes. Initialization after every
+       core reset writes zero to all 1,024 words through its own address, so no word differs from another at the
+       start. No register reads a membrane back, and the scan chains are inserted in the layout, so the RTL has
+       no path from a membrane word to a port other than the update itself.
+   * - 29
+     - The pending term of the register file drops a write that waits for a pass after one cycle and accepts it
+       again in the next, so the write is performed up to one core cycle after the pass ends.
+     - The interface document fixes the acknowledge latency only on a free core, which every run checks and
+       which the mutant leaves unchanged. For a waiting write it fixes only that the write waits while the pass is
+       busy, is performed after it, and that the pass uses the old value. All three hold. The fields sampled
+       again are the ones held on the ``cfg_clk`` side, so they are the same.
+
+The mutant report of the sign-off run (``mutants/mutants.csv``) names the run that caught each mutant. The
+``windows`` run is named for 32 of the 44.
+
+Not covered here
+----------------
+
+The gate-level runs of the bench, the scan shift simulation through every chain and the four-state reset
+simulation are not part of CI. They run in ``make signoff``.
