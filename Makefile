@@ -30,10 +30,12 @@ ci: test place early check-floorplan
 FINAL := $(FLOW_WORK)/results/ihp-sg13g2/antlia_sce/base/6_final.odb
 
 # the project's own checks on the final database
+# The clock report reads the sign-off run's slow-corner extraction, which sees 0.06 ns more insertion than the flow's.
+SIGNOFF_SPEF := build/signoff/full/parasitics/slow_1p08V_125C.spef
 own-checks:
 	status=0; \
 	ODB=$(FINAL) STAGE=final openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
-	ODB=$(FINAL) SPEF=$(FLOW_WORK)/results/ihp-sg13g2/antlia_sce/base/6_final.spef openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	ODB=$(FINAL) SPEF=$(SIGNOFF_SPEF) openroad -exit -no_init scripts/clock_report.tcl || status=1; \
 	ODB=$(FINAL) openroad -exit -no_init scripts/clock_gating_share.tcl || status=1; \
 	ODB=$(FINAL) scripts/scan_shift_sim.sh || status=1; \
 	ODB=$(FINAL) scripts/reset_xcheck.sh || status=1; \
@@ -43,9 +45,11 @@ views:
 	scripts/views.sh
 
 # every result from a clean checkout; a failure is reported after all parts have run
+# The thread count is pinned, because the flow repeats exactly only at a fixed count.
+signoff: FLOW_CORES = 8
 signoff: finish
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status

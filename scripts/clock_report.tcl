@@ -74,6 +74,10 @@ set_timing_derate -late [expr {1 + $ocv_derate}]
 # SPEF replaces the placement estimate once the database is routed and extracted.
 source [file join $platform setRC.tcl]
 if {[info exists ::env(SPEF)]} {
+  if {![file readable $::env(SPEF)]} {
+    result FAIL parasitics "$::env(SPEF) is unreadable"
+    finish
+  }
   read_spef $::env(SPEF)
   set parasitics "extracted ($::env(SPEF))"
 } else {
