@@ -424,12 +424,125 @@ channel of 75 um needs a core 2,431.6 um wide, so the aspect is 1.60, the top of
 
 The first global route with a 50 um channel overflowed in and beside the channel, which set the wider channel.
 
-The power grid has Metal1 rails and vertical TopMetal1 straps over the whole core, with the block's supply pins on
-TopMetal1 where the chip joins it from TopMetal2. A macro grid per row places Metal5 straps across the SRAMs' Metal4
-supply pins: two VDD and VSS pairs inside the 38.8 um strip along the pin edge that carries the periphery supply
-(``VDD!``), and six pairs over the array (``VDDARRAY!``, joined to ``VDD``, and ``VSS!``). Metal5 straps over the
-standard-cell rows were left out, because the grid tool could not join them to the rails in the pin channel; the
-TopMetal1 straps reach the rails directly. Signals use Metal2 to Metal5.
+Power grid
+~~~~~~~~~~
+
+The block takes its supply on TopMetal1, where the chip's TopMetal2 grid joins it, and TopMetal2 is left to the
+chip. The grid of run r06 is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width
+     - Pitch
+   * - TopMetal1
+     - vertical straps over the whole core and the SRAMs, VSS first at 8.0 um inside the core edge, then VDD and
+       VSS in turn; the straps are the block's supply pins (64 VDD, 65 VSS)
+     - 2.2 um
+     - 37.8 um for each net, 18.9 um between neighbours
+   * - Metal5, over each SRAM's periphery strip
+     - two VDD and VSS pairs of horizontal straps in the 38.8 um strip along the pin edge, across the Metal4 pins of
+       ``VDD!`` and ``VSS!``
+     - 6.0 um
+     - 18.0 um between pairs
+   * - Metal5, over each SRAM's array
+     - six VDD and VSS pairs across the pins of ``VDDARRAY!`` (joined to ``VDD``) and ``VSS!``
+     - 4.0 um
+     - 48.0 um between pairs
+   * - Metal1
+     - rails along every row edge, VDD and VSS in turn
+     - 0.44 um
+     - 3.78 um (one row)
+
+Each rail is joined to every TopMetal1 strap of its own net by a via stack through Metal2 to Metal5, so a rail
+meets a stack every 37.8 um. The SRAM straps are joined to the Metal4 pins below them and to the TopMetal1 straps
+above. Metal5 carries no supply in the core and is left to signals, which use Metal2 to Metal5.
+
+Metal5 runs horizontally, along the rails, so a Metal5 strap never crosses a rail and can reach the rails only
+through the TopMetal1 stacks. When a strap of either net lies over a rail, or within the spacing rule of the Metal5
+landing of its stacks, the grid generator reports the rails as unconnected and stops::
+
+    [WARNING PDN-0178] Remaining channel (4.8000, 358.8800) - (2441.7600, 374.4400) on Metal1 for nets: VSS
+    [ERROR PDN-0179] Unable to repair all channels.
+
+The core grid was therefore built without Metal5 straps. Run r10 placed 2.0 um Metal5 straps every 37.8 um for
+each net halfway between two rails, where the generator builds them, and took the design through global routing.
+Global routing had no overflow with or without them, and its worst setup slack after repair was 0.02 ns on the
+estimate against r06's 0.05 ns. The straps took 11.5% of Metal5's routing resources. The flow's drop analysis at
+global routing gave the same worst drop with and without them (3.78 mV on VDD, 2.48 mV on VSS), because the
+TopMetal1 straps above them are the supply pins. The core grid keeps Metal5 for signals.
+
+The via stacks cost these routing tracks, counted for wires of minimum width on the flow's tracks and the LEF's
+spacing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shape
+     - Layer
+     - Tracks taken
+     - Length
+   * - rail stack
+     - Metal2, Metal4 (vertical)
+     - 5, or 6 at one strap position in eight
+     - 0.9 um
+   * - rail stack
+     - Metal3 (horizontal)
+     - 1, the track over the rail
+     - 2.6 um
+   * - rail stack
+     - Metal5 (horizontal)
+     - 3
+     - 2.6 um
+   * - Metal5 strap of 2.0 um (r10 only)
+     - Metal5
+     - 6
+     - the width of the band
+
+Under each TopMetal1 strap the stacks recur every 7.56 um, so five of every 39 vertical Metal2 and Metal4 tracks
+(13%) are cut into pieces of that length.
+
+The static drop must stay within 3% of the supply on each rail. Sign-off run r06 measured it at the power of the
+throughput workload (typical corner, 1.20 V and 25 C), with each net fed over its TopMetal1 pins as ideal supplies.
+The chip's own drop down to those pins adds to these figures and is budgeted at the chip level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst static drop
+     - Share of 1.20 V
+     - Place
+   * - VDD
+     - 0.390 mV
+     - 0.033%
+     - ``ANTENNA_56`` at (560.4, 801.36) um
+   * - VSS
+     - 0.404 mV
+     - 0.034%
+     - ``ANTENNA_56`` at (560.4, 805.14) um
+
+The power that run measured over the workload (112.1 us of the ``test=workload`` run of the testbench, in the
+``func`` mode) is 50.36 mW. Its activity comes from a simulation without cell delays, so glitch power is not
+counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - six SRAMs
+     - 31.30
+   * - clock network
+     - 10.28
+   * - registers and latches
+     - 6.56
+   * - combinational cells
+     - 2.22
+   * - total (internal 45.15, switching 5.20, leakage 0.01)
+     - 50.36
 
 RTL freeze
 ----------

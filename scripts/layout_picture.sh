@@ -1,16 +1,16 @@
 #!/usr/bin/env bash
-# usage: scripts/layout_picture.sh DATABASE PICTURE
+# usage: scripts/layout_picture.sh [RESULTS] [PICTURE]
 set -euo pipefail
 
-lef=$FLOW_HOME/platforms/ihp-sg13g2/lef
-export TECH_LEF=$lef/sg13g2_tech.lef
-export SC_LEF=$lef/sg13g2_stdcell.lef
-export SRAM_LEF=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
-export PICTURE_DB=$1
-export PICTURE_PNG=$2
-export PICTURE_DEF=$(mktemp --suffix=.def)
-trap 'rm -f "$PICTURE_DEF"' EXIT
+results=${1:-build/flow/results/ihp-sg13g2/antlia_sce/base}
+export PICTURE_DB=$results/6_final.odb
+export PICTURE_PNG=${2:-doc/antlia_sce_layout.png}
+export PICTURE_SHAPES=$(mktemp --suffix=.txt)
+trap 'rm -f "$PICTURE_SHAPES"' EXIT
+test -s "$PICTURE_DB" || { echo "no database $PICTURE_DB" >&2; exit 1; }
 
-openroad -no_init -exit "$(dirname "$0")/layout_picture.tcl" >/dev/null
+openroad -no_init -no_splash -exit "$(dirname "$0")/layout_picture.tcl"
+test -s "$PICTURE_SHAPES"
+rm -f "$PICTURE_PNG"
 timeout 600 klayout -zz -r "$(dirname "$0")/layout_picture.py"
 test -s "$PICTURE_PNG"
