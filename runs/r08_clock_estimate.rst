@@ -120,3 +120,58 @@ Other changes in r08
   the global route's repair leaves.
 
 r08 started from r06's placement (``3_place.odb``) with these settings, at eight threads, in ``build/flow8``.
+
+Results
+-------
+
+The balance step placed the SRAM clock pins 0.35 ns ahead of the registers' mean in the estimate. The global
+route's repair reached its margin (``WNS 0.251``), detailed routing ended with no violations, and the repair after
+routing found no hold misses and routed 26 nets again for slew and load. The project's clock report on the
+flow's extraction::
+
+    PASS clk flops skew               0.253 ns ... limit 0.6
+    PASS clk flops and srams skew     0.500 ns from u_membrane_bank2.u_macro/A_CLK to u_neuron.g_channel[4].level_b[3]$_DFF_P_/CLK, limit 0.6
+    PASS clk sram lead                0.319 ns ahead of the flops' mean, range 0.20 to 0.50
+    INFO hold buffers                 436 named hold* (sg13g2_dlygate4sd3_1 436)
+
+Sign-off of the slack and electrical groups on r08's database::
+
+    fail setup/func/slow_1p08V_125C: -0.032234 ns (at least 0), u_neuron.pair_3[0]$_DFF_P_/Q to u_neuron.g_channel[6].level_a[4]$_DFF_P_/D; 3 of 8231 endpoints miss
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst u_regfile.core_read_data[29]$_DFF_P_/D 2.602 ns (at most 2.507)
+    figures: period_ns=9.708 setup_slack_ns=-0.032234 hold_slack_ns=0.015872
+
+Hold at the SRAM inputs held at the smaller lead: 0.175 ns at the slow corner and 0.016 ns at the fast one, where
+the worst path ends at ``u_count_bank1.u_macro/A_BM[21]``. Setup missed by 0.03 ns although the global route's
+estimate had kept 0.25 ns. r06's twenty worst setup paths in sign-off showed why: every one of them spent 1.8 to
+5.4 ns in fanout buffer trees of ``sg13g2_buf_1`` that the placement repair had built for the fanout limit of 8,
+from ``u_spike_fifo.stall``, ``u_spike_fifo.read_pointer``, ``u_scheduler.pass_end``, ``u_scheduler.init_busy``
+and ``u_neuron.pair_3``. The placement had put those drivers far from their loads, and repair could not recover
+the distance. That is a placement fault, taken up in r09.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r06
+     - r08
+   * - SRAM lead, flow's extraction (ns)
+     - 0.501
+     - 0.319
+   * - flops and SRAMs skew, flow's extraction (ns)
+     - 0.664
+     - 0.500
+   * - registers' spread, flow's extraction (ns)
+     - 0.220
+     - 0.253
+   * - setup slack, sign-off (ns)
+     - 0.020
+     - -0.032
+   * - hold slack, sign-off, worst corner (ns)
+     - 0.079
+     - 0.016
+   * - hold buffers
+     - 387
+     - 436
+
+The slew misses on ``_26110_/Y`` were not followed up, because r09 replaced the placement. The full sign-off was not
+run on r08.

@@ -89,3 +89,33 @@ deck's markers, and area the standard-cell area.
      - not read
      - not read
      - r07_lead.rst
+   * - r08
+     - 64bcbb4, from r06's placement
+     - GDS, sign-off slack and electrical
+     - -0.032 (sign-off)
+     - 0.00 (flow)
+     - 0.016 (sign-off, fast)
+     - 0
+     - 0 router, deck not run
+     - 552,978
+     - r08_clock_estimate.rst
+   * - r09
+     - 64bcbb4, from r06's scan-stitched netlist
+     - GDS, sign-off slack, electrical and antenna
+     - 0.848 (sign-off)
+     - 0.00 (flow)
+     - 0.029 (sign-off, fast)
+     - 0
+     - 0 router, deck not run
+     - 542,230
+     - r09_timing_driven.rst
+   * - r10
+     - 86b5e75, from r06's floorplan
+     - global route (trial grid)
+     - 0.02 (global route estimate)
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - r10_core_metal5.rst
