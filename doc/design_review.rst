@@ -74,8 +74,10 @@ First review
      - SRAM data and mask inputs need 0.37 to 0.42 ns of hold at the fast corner, against 0.11 to 0.15 ns from a
        flop, which would take 600 to 1,200 delay cells.
      - minor
-     - The SRAM clock pins are placed about 0.35 ns ahead of the flops' mean arrival, inside the 0.6 ns skew.
-     - the first clock tree's insertion, skew and hold-buffer report
+     - The SRAM clock pins are placed 0.35 ns ahead of the flops' mean arrival in the balancing estimate, inside
+       the 0.6 ns skew, and the remaining hold at the SRAM inputs is repaired with delay cells.
+     - run r11: lead 0.369 ns and 0.525 ns of skew on the sign-off extraction, 339 hold buffers, hold slack
+       0.029 ns at the fast corner and 0.205 ns at the slow one (runs r04 to r09 led there)
    * - D10
      - The repair estimate left out the clock tree, scan enable, reset and port buffers (about 2,600 to 3,200 cells).
      - minor

@@ -119,3 +119,13 @@ deck's markers, and area the standard-cell area.
      - not run
      - not read
      - r10_core_metal5.rst
+   * - r11
+     - 22381aa, clean checkout
+     - GDS, full sign-off (SIGNOFF PASS)
+     - 0.848 (sign-off)
+     - 0.00 (flow)
+     - 0.029 (sign-off, fast)
+     - 0
+     - 0 router, 0 deck
+     - 542,230
+     - r11_clean_signoff.rst

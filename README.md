@@ -5,38 +5,49 @@ Antlia-SCE is the spike-count convolution engine of an event-vision processor: t
 3x3, stride-2 kernel for eight channels, and integrates the sums into integrate-and-fire neurons whose spikes leave on
 a stream. It is one flat hard macro, `antlia_sce`, on IHP SG13G2 at 103 MHz, with six 1024x64 SRAMs.
 
-![Routed layout, run r06](doc/antlia_sce_layout.png)
+![Routed layout, run r11](doc/antlia_sce_layout.png)
 
-The picture shows run r06: the two SRAM rows with their Metal5 macro grid (blue), the TopMetal1 straps (orange), the
-logic band between them and the south pin channel.
+The picture shows the routed block of run r11. The cells are coloured by unit, the six SRAMs stand in two rows with
+their pins facing the logic band, and the clock trunk climbs from the south pin channel to the spine along the
+middle of the band. Events enter on the west edge and spikes leave on the east edge. The TopMetal1 supply straps
+are drawn pale.
 
 ## Status
 
-The RTL is frozen. The full-size design passes every bench run against the reference model, mutants and coverage
-run in CI, and the block is routed to GDS. In the last full sign-off run (r06) every check of `signoff` passed
-except for rows of `signoff/pending` that the run before had left, and a run of those groups without them passed.
-It is **not signed off**: the project's clock report finds 0.664 ns between the SRAM clock pins and the latest
-register, against 0.6 ns, which stands in `signoff/pending`, and no single `signoff` run has yet given SIGNOFF PASS.
-Figures are from the run named in the table.
+The block is signed off. Run r11, `make signoff` on a clean checkout of commit 22381aa, gave SIGNOFF PASS against
+the specification's limits in both modes, and every one of the project's own checks passed on the same database.
+`signoff/pending` is empty. The figures below come from that run unless the source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 9.708 ns, WNS >= 0 | +0.020 ns | sign-off, r06 |
-| Hold at every corner | >= 0 | +0.079 ns | sign-off, r06 |
-| Placed setup, before the tree | within 5% of the period (-0.49 ns) | WNS -0.04 ns after placement repair | r02 |
-| Clock insertion, every flop and SRAM | <= 2.7 ns | 2.48 ns max to flops, 1.90 ns max to SRAMs | own clock report, r06 |
-| Clock skew, flops and SRAMs | <= 0.6 ns | 0.22 ns among flops, 0.664 ns SRAM to latest flop (open) | own clock report, r06 |
-| Pass cycles, fully occupied window | <= 2,299 | 2,068 | bench `+test=workload` |
-| Cycles with the FIFO full in the workload | 0 | 0 | bench `+test=workload` |
-| Sustained rate, back-to-back full windows | about 3,100 cycles | 3,082 | bench `+test=workload` |
-| Size | about 32,000 cells | 24,696 at synthesis without the synthesis buffers; 29,610 synthesized cells counted by sign-off | r03, sign-off r06 |
-| Outline | about 1.5:1 at 53% | core 2,437.0 x 1,523.3 um, aspect 1.600, 53.0% at the trial netlist | r03 |
-| South pin channel | >= 50 um | 80.3 um | r03 |
-| Scan | eight chains within 10% | 455 or 456 registers each, shift simulation passes | r06 |
-| Static IR drop | <= 3% per rail | passed | sign-off, r06 |
-| LVS | clean | passed | sign-off, r06 |
-| DRC | clean | passed (main and extra rules) | sign-off, r06 |
-| Antennas | clean | passed | sign-off, r06 |
+| Setup at the slow corner, core clock 9.708 ns | WNS >= 0 | +0.848 ns (func), +5.377 ns (shift) | sign-off, r11 |
+| Hold at every corner | >= 0 | +0.029 ns fast, +0.088 ns typical, +0.205 ns slow | sign-off, r11 |
+| Placed setup, before the tree | within 5% of the period (-0.49 ns) | +1.04 ns | placement estimate, r09 (the placement of r11) |
+| Clock insertion, every flop and SRAM | <= 2.7 ns | 2.466 ns to flops, 1.991 ns to SRAMs | own clock report, r11 |
+| Clock skew, flops and SRAMs | <= 0.6 ns | 0.525 ns (0.223 ns among flops, SRAM lead 0.369 ns) | own clock report, r11 |
+| Pass cycles, fully occupied window | <= 2,299 | 2,068 on the RTL and on the routed netlist | sign-off bench and gate-level simulation, r11 |
+| Cycles with the FIFO full in the workload | 0 | 0 | the same |
+| Sustained rate, back-to-back full windows | about 3,100 cycles | 3,082 | the same |
+| Size | about 32,000 cells | 24,878 logic cells at synthesis, buffers and ties aside; 33,321 placed cells | sign-off, r11 |
+| Outline | about 1.5:1 at 53% | die 2,446.56 x 1,530.90 um (3,745,439 um2, goal 3,745,452), aspect 1.598, 57.3% after routing | sign-off and floorplan check, r11 |
+| South pin channel | >= 50 um | 80.32 um | floorplan check, r11 |
+| Scan | eight chains within 10% | 455 or 456 registers each, shift simulation passes in all eight | own checks, r11 |
+| Static IR drop | <= 3% per rail | VDD 0.038% (0.455 mV), VSS 0.033% (0.392 mV) | sign-off, r11 |
+| Power at the workload's activity | reported | 49.3 mW at the typical corner, 31.3 mW of it in the SRAMs | sign-off, r11 |
+| DRC | clean | 0 markers of 862 rules, main and extra decks | sign-off, r11 |
+| LVS | clean | 0 opens, 0 shorts, 0 port faults | sign-off, r11 |
+| Antennas | clean | 0 nets | sign-off, r11 |
+
+Open items and known limits:
+
+* Six mutants survive (9, 12, 18, 29, 95 and 99). No port behaviour that the specification fixes can show them,
+  as the verification document explains under Mutants. One branch of 182 is not covered, the `test_mode` arm of the reset
+  synchronizer.
+* Hold at the fast corner has 0.029 ns of slack. The flow repairs hold to 0.12 ns on its own fast corner, and the
+  sign-off extraction takes most of that margin.
+* r11's clone stood outside the project's usual parent folder, so sign-off compared no lock there. The release
+  run repeats `make signoff` beside it.
+* No SRAM built-in self-test controller and no at-speed test are part of the block. The SRAMs' test pins are tied.
 
 The run records are in [runs/](runs/runs.rst).
 
@@ -61,6 +72,7 @@ holds the placed design and the flow's settings to the floorplan and scan target
 | `make synth`, `floorplan`, `place`, `place_repair_timing`, `cts`, `route`, `finish` | the flow stages, into `build/flow` |
 | `make signoff` | the flow to GDS, the whole sign-off run, the project's own checks and the hand-off views |
 | `make own-checks` | floorplan, clock, clock-gating, scan shift and reset checks on the final database |
+| `make views` | the hand-off views of the final database into `build/views`, each read back by an integrator's tools |
 
 ## Contents
 
@@ -73,5 +85,5 @@ holds the placed design and the flow's settings to the floorplan and scan target
 | `flow/` | the flow settings and its Tcl hooks by stage |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
-| `doc/` | the specification, the interface and the design review |
+| `doc/` | the specification, the interface, the design review, verification, integration notes and release notes |
 | `runs/` | the runs table and run records |
