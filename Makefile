@@ -41,8 +41,9 @@ own-checks:
 	ODB=$(FINAL) scripts/reset_xcheck.sh || status=1; \
 	exit $$status
 
+# RESULTS, SIGNOFF_RUN and VIEWS point the views at another run and folder
 views:
-	scripts/views.sh
+	RESULTS="$(RESULTS)" SIGNOFF_RUN="$(SIGNOFF_RUN)" VIEWS="$(VIEWS)" scripts/views.sh
 
 # every result from a clean checkout; a failure is reported after all parts have run
 # The thread count is pinned, because the flow repeats exactly only at a fixed count.

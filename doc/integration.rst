@@ -1,0 +1,311 @@
+Integration notes
+=================
+
+``antlia_sce`` is the spike-count convolution engine of the event-vision processor, delivered as one flat hard macro
+on IHP SG13G2. Its core clock ``clk`` runs at 103 MHz (9.708 ns) and its configuration clock ``cfg_clk`` at 25 MHz,
+asynchronous to it. The chip holds one instance, with the sensor interface abutting its west edge and the next
+layer beyond its east edge, and it feeds ``clk`` from a tree shared with those two neighbours. What is seen at the
+ports and registers is given in the interface document (Interface), and the function in the specification
+(Antlia-SCE specification).
+
+Every figure below names the run that produced it. The timing and clock figures are printed again by ``make views``
+for any later run, in the logs of the views folder.
+
+Views
+-----
+
+``make views`` writes the views of the final database and the sign-off extraction into ``build/views`` and reads
+each of them back with OpenROAD, KLayout and OpenSTA. It fails when a view does not load or disagrees with the
+sign-off run beyond the stated tolerance. The run records (Hand-off views of run r06, and the release run) give the
+comparisons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``antlia_sce.gds``
+     - the final layout with fill, as signed off
+   * - ``antlia_sce.lef``
+     - abstract with the outline, the pins, the supply pins and the obstructions
+   * - ``antlia_sce_slow_1p08V_125C.lib``, ``antlia_sce_fast_1p32V_m40C.lib``
+     - timing models of the ports at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with the
+       arcs of both modes
+   * - ``antlia_sce.v``, ``antlia_sce.pg.v``
+     - netlist of the final database, without and with supply pins
+   * - ``antlia_sce_slow_1p08V_125C.spef``, ``antlia_sce_fast_1p32V_m40C.spef``
+     - the sign-off extraction at each corner
+   * - ``antlia_sce_func_slow_1p08V_125C.sdc``, ``antlia_sce_func_fast_1p32V_m40C.sdc``,
+       ``antlia_sce_shift_slow_1p08V_125C.sdc``, ``antlia_sce_shift_fast_1p32V_m40C.sdc``
+     - constraints of each mode at each corner, read as they are
+
+The block was timed with the cell Liberty of the flow's platform (revision 0.1.3), and the views must be read with
+the same revision. The kit's own copy is revision 0.1.4, with which run r06 times at -0.281 ns of setup at the slow
+corner and 0.054 ns of hold at the fast corner.
+
+The netlists contain the 129 antenna diodes, because the extraction names their pins, and leave out the fill cells.
+OpenSTA warns at every supply connection of the netlist with supply pins, since the cell Liberty has no supply pins
+and the SRAM Liberty names them without the LEF's ``!``. The warnings are expected and change no timing.
+
+Outline and pins
+----------------
+
+The die is 2,446.56 x 1,530.90 um with its origin at the lower left corner, where the abstract's ``FOREIGN`` and
+``ORIGIN`` also lie. The core runs from (4.80, 3.78) to (2,441.76, 1,527.12) um. Every signal pin is a rectangle of
+0.20 x 0.72 um that touches the die edge, with its long side across the edge.
+
+.. list-table:: Pins of run r11, positions along the edge
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Position (um)
+   * - west
+     - Metal3
+     - ``evt_valid``, ``evt_ready``, ``evt_x[6:0]``, ``evt_y[6:0]``, ``evt_pol``, ``evt_window_end``
+     - y 669.90 to 955.50
+   * - east
+     - Metal3
+     - ``spk_valid``, ``spk_ready``, ``spk_x[5:0]``, ``spk_y[5:0]``, ``spk_ch[2:0]``, ``spk_window_end``
+     - y 458.22 to 658.14
+   * - south
+     - Metal2
+     - ``clk`` (x 792.48), ``cfg_clk`` (x 813.60), ``rst_n``, ``cfg_rst_n``, ``scan_en``, ``reg_req``, ``reg_ack``,
+       ``reg_we``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``
+     - x 791.52 to 867.36
+   * - south
+     - Metal4
+     - ``scan_in[7:0]``, ``scan_out[7:0]``, ``test_mode``
+     - x 791.52 to 867.36
+   * - over the core
+     - TopMetal1
+     - ``VDD``, ``VSS``
+     - vertical straps, given under Power
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole die, except the pins and a clearance of the
+layer's spacing around each (0.21 um on Metal2 to Metal5, 1.64 um on TopMetal1). TopMetal2 carries no obstruction.
+
+Power
+-----
+
+The supply pins are the block's vertical TopMetal1 straps, 2.2 um wide, which span the core from its south to its
+north edge (y 3.56 to 1,527.34 um for all but three). VSS comes first at x 11.7 um and VDD at x 30.6 um, and the
+two nets then alternate 18.9 um apart, so each net repeats every 37.8 um. There are 64 VDD and 65 VSS straps.
+TopMetal2 is left free for the chip's grid, which lands on the straps through TopVia2. Every strap must be joined to
+the chip's grid, because the drop below was analysed with each strap fed as an ideal supply.
+
+.. list-table:: Power and static drop, sign-off run r11
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - power over the throughput workload (``func`` mode, typical corner, 1.20 V, 25 C)
+     - 49.30 mW, of which the six SRAMs take 31.29 mW and the clock network 9.37 mW
+   * - worst static drop on VDD
+     - 0.455 mV (0.038% of 1.20 V)
+   * - worst static drop on VSS
+     - 0.392 mV (0.033% of 1.20 V)
+
+The drop of the chip's grid down to the straps adds to these figures. The specification's limit of 3% per rail is
+shared between the chip and the block, and the block takes less than 0.04% of it.
+
+Clocks
+------
+
+Both clock pins are on the south edge. Inside the block ``clk`` climbs a trunk of buffers up the south pin channel
+to a spine along the logic band, and ``cfg_clk`` has a small tree of its own. The insertion delays below run from the
+clock edge at the sg13g2_buf_2 that the constraints put before each clock pin to the register and SRAM clock pins.
+They are taken on the sign-off extraction with the 5% derates applied and the late arrival, as the project's clock
+report takes them.
+
+.. list-table:: Clock insertion, run r11
+   :header-rows: 1
+
+   * - Sinks
+     - Slow corner, least / mean / largest (ns)
+     - Slow skew (ns)
+     - Fast corner, least / mean / largest (ns)
+     - Fast skew (ns)
+   * - ``clk``, 3,518 flops
+     - 2.244 / 2.335 / 2.466
+     - 0.223
+     - 0.954 / 0.997 / 1.059
+     - 0.105
+   * - ``clk``, 6 SRAMs
+     - 1.942 / 1.966 / 1.991
+     - 0.049
+     - 0.823 / 0.841 / 0.853
+     - 0.029
+   * - ``clk``, flops and SRAMs
+     - 1.942 / - / 2.466
+     - 0.525
+     - 0.823 / - / 1.059
+     - 0.236
+   * - ``cfg_clk``, 123 flops
+     - 1.190 / 1.248 / 1.325
+     - 0.136
+     - 0.498 / 0.525 / 0.562
+     - 0.064
+
+The SRAM clock pins lead the flops' mean by 0.369 ns at the slow corner and 0.156 ns at the fast corner in run r11,
+which eases hold at the SRAM inputs. The skew from the first SRAM to the latest flop, 0.525 ns at the slow corner,
+is within the specification's 0.6 ns.
+
+To balance the block with its neighbours, their registers should see the block's mean arrival at its registers,
+from which every port budget counts. In run r11 that mean, midway between the early and late arrivals, is 2.224 ns
+for ``clk`` and 1.189 ns for ``cfg_clk`` at the slow corner, and 0.949 ns and 0.501 ns at the fast corner. The
+timing models carry the insertion without derates as the clock pins' ``min_clock_tree_path`` and
+``max_clock_tree_path``: 1.805 and 2.304 ns for ``clk`` and 0.941 and 1.076 ns for ``cfg_clk`` at the slow corner,
+0.764 and 0.989 ns and 0.404 and 0.470 ns at the fast corner.
+
+Port timing
+-----------
+
+Each budget counts from the mean clock arrival at the block's registers. The neighbours are modelled as
+sg13g2_buf_2 drivers on every input, clocks and resets included, and as the loads in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``, input and output
+     - ``shift``, input and output
+     - Load
+   * - ``evt_``
+     - ``clk``
+     - 3.9 ns
+     - 3.9 ns
+     - 10 fF
+   * - ``spk_``
+     - ``clk``
+     - 4.9 ns
+     - 4.9 ns
+     - 50 fF
+   * - ``reg_``
+     - ``cfg_clk``
+     - 16 ns
+     - 16 ns
+     - 20 fF
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 2.4 ns
+     - 10 ns
+     - 20 fF
+
+The hand-off constraints give these budgets as numbers at the block boundary. At the boundary the arrival is
+added to every input delay and taken from every output delay. The late arrival of the register nearest the mean
+goes into the max delays and the early arrival into the min delays, as the sign-off times them, and because the
+arrival moves by more than 1 ns between the corners each mode has a file per corner.
+
+.. list-table:: Arrivals folded into the budgets, run r11
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner, late / early (ns)
+     - Fast corner, late / early (ns)
+   * - ``clk``
+     - 2.335 / 2.113
+     - 0.997 / 0.902
+   * - ``cfg_clk``
+     - 1.247 / 1.129
+     - 0.525 / 0.475
+
+Every output is driven by a flop through one buffer. The inputs are registered as the table shows, traced on the
+worst paths of run r06.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Path inside
+   * - ``evt_x``, ``evt_y``, ``evt_pol``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``scan_in``
+     - buffers and hold delay cells only, into a flop
+   * - ``evt_valid``, ``evt_window_end``
+     - up to seven and six gates of the accept logic into the input register, and for ``evt_valid`` into its clock
+       gate
+   * - ``spk_ready``
+     - up to seven gates into the spike output register's load enable, the serializer and their clock gates, with
+       9.708 - 4.9 - 0.3 = 4.5 ns for the path
+   * - ``rst_n``, ``cfg_rst_n``
+     - the two-flop reset synchronizers and their ``test_mode`` bypass
+   * - ``scan_en``, ``test_mode``
+     - static in each mode, held by case analysis
+
+The crossings between ``clk`` and ``cfg_clk`` and the reset pins are bounded by a max delay that ignores the clock
+latency, with no hold check, and the constraints give the reason for each. The sign-off also times recovery,
+removal and clock-gating checks, which OpenSTA leaves out unless they are enabled.
+
+The timing models hold no on-chip variation. ``write_timing_model`` leaves the derates out of its arcs, so the chip's
+own derates on the model's delay arcs are the only variation applied. In run r11 the derated netlist has up to
+0.266 ns less slack at the ports than the model at the slow corner, and 0.100 ns less at the fast corner. The model
+agrees with the netlist timed without derates within 30 ps. Where that margin matters, the block is timed flat from
+the netlist, the extraction and the hand-off constraints, which reproduce the sign-off's slack at every endpoint
+within 1 ps.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released through a two-flop synchronizer on
+its own clock. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What it does
+     - Accepted in the first cycle after it ends
+   * - ``rst_n``
+     - clears every core register, the register map included, so the configuration is written again afterwards,
+       then writes zero to every word of the six SRAMs in 1,024 cycles. It also clears the first stage of the
+       ``cfg_clk`` side's acknowledge synchronizer. ``evt_ready`` is low through the reset and those cycles, and
+       ``spk_valid`` is low through the reset. The ``cfg_clk`` side keeps its request, held fields, last
+       acknowledge stage, ``reg_ack`` and ``reg_rdata``.
+     - A register access raised during the reset, during initialization or in the first cycle after it is held and
+       performed once the core leaves reset, without waiting for initialization. An event offered in the first
+       cycle after initialization is taken.
+   * - ``cfg_rst_n``
+     - clears the ``cfg_clk`` side of the register port (request, acknowledge synchronizer, ``reg_ack``,
+       ``reg_rdata``) and ends an access without acknowledge. A write that the core had not yet performed is
+       cancelled, so a register holds its old value or the full new one. The core, the SRAMs and both streams go
+       on undisturbed.
+     - An access in the first ``cfg_clk`` cycle after the release is performed with its own fields.
+
+The outcome of a reset during an access, for each point the access can have reached, is given in the interface
+document under Meeting requests.
+
+Scan and test
+-------------
+
+The block holds eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by location. In shift both
+clock pins are driven at 25 MHz (40 ns) in phase, ``scan_en`` is high, and ``test_mode`` is high, which routes
+``rst_n`` and ``cfg_rst_n`` past their synchronizers. The resets are held high while shifting. ``scan_en`` also
+opens every clock gate, and in the functional mode both ``scan_en`` and ``test_mode`` are held low. A lockup latch
+(sg13g2_dllrq_1) sits wherever a chain passes between ``clk`` and ``cfg_clk``.
+
+.. list-table:: Scan chains, own scan shift simulation of run r11
+   :header-rows: 1
+
+   * - Chains
+     - Registers each
+     - Lockup latches each
+   * - 0 to 4
+     - 455
+     - 0
+   * - 5, 6
+     - 455
+     - 2
+   * - 7
+     - 456
+     - 2
+
+The 3,641 registers shift out in exactly their chain length in simulation. Scan was simulated for shift only.
+
+SRAM test pins and what was not built
+-------------------------------------
+
+The six SRAMs (RM_IHPSG13_1P_1024x64_c2_bm_bist) have their BIST inputs (``A_BIST_EN``, ``A_BIST_CLK``,
+``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``) tied low by tie
+cells and ``A_DLY`` tied high. The block has no SRAM built-in self-test controller and no at-speed test, its capture
+clocks come from the pins, and no ATPG patterns were generated. The SRAM read data is captured in scan registers.
