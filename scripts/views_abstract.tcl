@@ -7,30 +7,8 @@ set obstructed {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set free {TopMetal2}
 set supply_layer TopMetal1
 
-set failures 0
-proc result {status item figure} {
-  if {$status eq "FAIL"} {
-    incr ::failures
-  }
-  puts [format "%-4s %-30s %s" $status $item $figure]
-}
-
-proc judge {ok item figure} {
-  result [expr {$ok ? "PASS" : "FAIL"}] $item $figure
-}
-
-proc finish {} {
-  puts [expr {$::failures ? "views abstract: $::failures failed" : "views abstract: passed"}]
-  exit [expr {$::failures ? 1 : 0}]
-}
-
-proc first {items} {
-  set shown [lrange $items 0 2]
-  if {[llength $items] > 3} {
-    lappend shown "... [llength $items] in all"
-  }
-  join $shown " | "
-}
+set check_label "views abstract"
+source [file join [file dirname [info script]] views_report.tcl]
 
 # database and layout as signed off
 set channel [open $::env(REPORT)]

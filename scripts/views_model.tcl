@@ -11,43 +11,8 @@ set tolerance 0.030
 # recovery arc against its clock pin, so the two are different checks.
 set uncompared {rst_n cfg_rst_n}
 
-set failures 0
-proc result {status item figure} {
-  if {$status eq "FAIL"} {
-    incr ::failures
-  }
-  puts [format "%-4s %-30s %s" $status $item $figure]
-}
-
-proc judge {ok item figure} {
-  result [expr {$ok ? "PASS" : "FAIL"}] $item $figure
-}
-
-proc finish {} {
-  set label "views model [file tail $::env(MODEL)] with [file tail $::env(SDC)]"
-  puts [expr {$::failures ? "$label: $::failures failed" : "$label: passed"}]
-  exit [expr {$::failures ? 1 : 0}]
-}
-
-proc captured {script} {
-  sta::redirect_string_begin
-  set failed [catch {uplevel #0 $script} message]
-  set text [sta::redirect_string_end]
-  if {$failed && ![string match Error* $message]} {
-    append text "\nError: $message"
-  } elseif {$failed} {
-    append text "\n$message"
-  }
-  return [lsearch -all -inline -regexp [split $text \n] {^(Warning|Error)}]
-}
-
-proc first {lines} {
-  set shown [lrange $lines 0 2]
-  if {[llength $lines] > 3} {
-    lappend shown "... [llength $lines] in all"
-  }
-  join $shown " | "
-}
+set check_label "views model [file tail $::env(MODEL)] with [file tail $::env(SDC)]"
+source [file join [file dirname [info script]] views_report.tcl]
 
 # model
 read_liberty $::env(CELLS)

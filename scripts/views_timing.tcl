@@ -12,43 +12,8 @@ set sram_pattern RM_IHPSG13_*
 set mode $::env(MODE)
 set corner $::env(CORNER)
 
-set failures 0
-proc result {status item figure} {
-  if {$status eq "FAIL"} {
-    incr ::failures
-  }
-  puts [format "%-4s %-30s %s" $status $item $figure]
-}
-
-proc judge {ok item figure} {
-  result [expr {$ok ? "PASS" : "FAIL"}] $item $figure
-}
-
-proc finish {} {
-  set label "views timing $::mode $::corner ([file tail $::env(NETLIST)])"
-  puts [expr {$::failures ? "$label: $::failures failed" : "$label: passed"}]
-  exit [expr {$::failures ? 1 : 0}]
-}
-
-proc captured {script} {
-  sta::redirect_string_begin
-  set failed [catch {uplevel #0 $script} message]
-  set text [sta::redirect_string_end]
-  if {$failed && ![string match Error* $message]} {
-    append text "\nError: $message"
-  } elseif {$failed} {
-    append text "\n$message"
-  }
-  return [lsearch -all -inline -regexp [split $text \n] {^(Warning|Error)}]
-}
-
-proc first {lines} {
-  set shown [lrange $lines 0 2]
-  if {[llength $lines] > 3} {
-    lappend shown "... [llength $lines] in all"
-  }
-  join $shown " | "
-}
+set check_label "views timing $mode $corner ([file tail $::env(NETLIST)])"
+source [file join [file dirname [info script]] views_report.tcl]
 
 proc plain {object} {
   string map {\\ {}} [get_full_name $object]
