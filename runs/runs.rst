@@ -129,3 +129,13 @@ deck's markers, and area the standard-cell area.
      - 0 router, 0 deck
      - 542,230
      - r11_clean_signoff.rst
+   * - r12
+     - 3318476 (v1.0), clean checkout
+     - GDS, full sign-off (SIGNOFF PASS), views
+     - 0.848 (sign-off)
+     - 0.00 (flow)
+     - 0.029 (sign-off, fast)
+     - 0
+     - 0 router, 0 deck
+     - 542,230
+     - r12_release.rst

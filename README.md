@@ -16,7 +16,9 @@ are drawn pale.
 
 The block is signed off. Run r11, `make signoff` on a clean checkout of commit 22381aa, gave SIGNOFF PASS against
 the specification's limits in both modes, and every one of the project's own checks passed on the same database.
-`signoff/pending` is empty. The figures below come from that run unless the source says otherwise.
+`signoff/pending` is empty. The figures below come from that run unless the source says otherwise. The release run
+r12 repeated `make signoff` on a clean checkout of the release commit 3318476 (tag v1.0), compared the limits with
+the locked ones, built and checked the hand-off views, and gave every figure of r11 again.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -45,8 +47,6 @@ Open items and known limits:
   synchronizer.
 * Hold at the fast corner has 0.029 ns of slack. The flow repairs hold to 0.12 ns on its own fast corner, and the
   sign-off extraction takes most of that margin.
-* r11's clone stood outside the project's usual parent folder, so sign-off compared no lock there. The release
-  run repeats `make signoff` beside it.
 * No SRAM built-in self-test controller and no at-speed test are part of the block. The SRAMs' test pins are tied.
 
 The run records are in [runs/](runs/runs.rst).
