@@ -48,6 +48,8 @@ Open items and known limits:
 * Hold at the fast corner has 0.029 ns of slack. The flow repairs hold to 0.12 ns on its own fast corner, and the
   sign-off extraction takes most of that margin.
 * No SRAM built-in self-test controller and no at-speed test are part of the block. The SRAMs' test pins are tied.
+* The release notes list the remaining known limits, among them a case of the register port's wording on waiting
+  writes that was found by reading the RTL and not simulated.
 
 The run records are in [runs/](runs/runs.rst).
 
