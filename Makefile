@@ -15,6 +15,7 @@ cases:
 	python3 tests/gen_cases.py
 
 include flow/flow.mk
+include eco/eco.mk
 
 PLACED := $(FLOW_WORK)/results/ihp-sg13g2/antlia_sce/base/3_place.odb
 
@@ -25,7 +26,7 @@ check-floorplan: place
 	ODB=$(PLACED) FLOW_CONFIG=flow/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
 
 ci: FLOW_CORES = 8
-ci: test place early check-floorplan
+ci: test eco-test place early check-floorplan
 
 FINAL := $(FLOW_WORK)/results/ihp-sg13g2/antlia_sce/base/6_final.odb
 
@@ -45,15 +46,19 @@ own-checks:
 views:
 	RESULTS="$(RESULTS)" SIGNOFF_RUN="$(SIGNOFF_RUN)" VIEWS="$(VIEWS)" scripts/views.sh
 
-# every result from a clean checkout; a failure is reported after all parts have run
+# every result from a clean checkout: release 1.0, the ECO of release 1.1 on its database, and the own checks and
+# views of the ECO's database; a failure is reported after all parts have run
 # The thread count is pinned, because the flow repeats exactly only at a fixed count.
+ECO_FINAL = $(ECO_RESULTS)/6_final.odb
 signoff: FLOW_CORES = 8
 signoff: finish
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) views || status=1; \
+	$(MAKE) eco && \
+	signoff run $(ECO_CONFIG) --out build/signoff/eco -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) own-checks FINAL=$(ECO_FINAL) SIGNOFF_SPEF=build/signoff/eco/parasitics/slow_1p08V_125C.spef || status=1; \
+	$(MAKE) views RESULTS=$(ECO_RESULTS) SIGNOFF_RUN=build/signoff/eco VIEWS=build/views || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/signoff build/flow
+	rm -rf build/signoff build/flow build/eco
