@@ -360,17 +360,24 @@ RTL_NAME = re.compile(r'^(?!_\d+_$)(?!\$)')
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--liberty', nargs='+', required=True)
-    parser.add_argument('--old', required=True)
+    parser.add_argument('--old')
     parser.add_argument('--new', required=True)
     parser.add_argument('--db', required=True)
     parser.add_argument('--top', default='antlia_sce')
+    parser.add_argument('--check', action='store_true',
+                        help='only simulate the database netlist against the new netlist')
     parser.add_argument('--inserted-ports', default=r'^scan_out',
                         help='outputs that scan insertion rewired, left out of the final comparison')
-    parser.add_argument('--tcl', required=True)
-    parser.add_argument('--summary', required=True)
+    parser.add_argument('--tcl')
+    parser.add_argument('--summary')
     arguments = parser.parse_args()
 
     library = liberty_cells(arguments.liberty)
+    if arguments.check:
+        new = Netlist(arguments.new, arguments.liberty, arguments.top, library)
+        db = Netlist(arguments.db, arguments.liberty, arguments.top, library)
+        check_patched(db, new, re.compile(arguments.inserted_ports))
+        return
     old = Netlist(arguments.old, arguments.liberty, arguments.top, library)
     new = Netlist(arguments.new, arguments.liberty, arguments.top, library)
     db = Netlist(arguments.db, arguments.liberty, arguments.top, library)
@@ -696,9 +703,9 @@ def check_patched(patched, new, inserted):
         if patched_eval.value(patched_sinks[key]) != new_eval.value(bit):
             differ.append(key)
     if differ:
-        raise SystemExit(f'cone_patch: the patched database differs from the new netlist at {len(differ)} inputs, '
+        raise SystemExit(f'cone_patch: the database differs from the new netlist at {len(differ)} inputs, '
                          f'first {differ[:5]}')
-    print(f'cone_patch: patched database equals the new netlist at {len(new_sinks)} register, macro and port inputs '
+    print(f'cone_patch: the database equals the new netlist at {len(new_sinks)} register, macro and port inputs '
           f'in {WIDTH} random states')
 
 

@@ -61,6 +61,7 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=windows",
+      "+test=meetings",
       "+test=extremes",
       "+test=tile_sweep"
     ]
