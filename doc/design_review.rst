@@ -124,3 +124,28 @@ Second review
      - ``rst_n`` clears only the first stage. The last stage, ``reg_ack`` and ``reg_rdata`` are reset by
        ``cfg_rst_n`` alone, so an acknowledge already in the last stage completes with its held read data.
      - ``core_reset``; the crossings check of the sign-off run
+
+Release 1.1
+-----------
+
+The change of release 1.1 was worked through the same way, on the interface document's rows for requests that meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Two window ends back to back, so that the second pass is of an empty window, whose clear ends before the
+       pass. A CONTROL write that clears the run enable waits on that pass and is performed in the cycle in which
+       the pass ends, and a third window end that waits in the input register is swapped in at the same cycle with
+       the old run enable, two cycles before the write reaches its register. A THRESHOLD or WEIGHT write meets the
+       same cycle.
+     - serious
+     - A waiting window end is also held while a write is sampled by the core and until it reaches its register
+       (``write_busy`` of the register file). The ECO copies the new enable of the swap into the 1.0 layout.
+     - ``meetings`` (fails on the 1.0 RTL, run r13); equivalence and gate-level runs of the ECO's sign-off

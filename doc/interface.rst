@@ -287,6 +287,10 @@ Meeting requests
      - Performed at once. STATUS shows the state at the core's sampling cycle.
    * - A window end that meets a pass or a clear
      - The window end waits in the input register, with ``evt_ready`` low, until both are complete.
+   * - A write to CONTROL, THRESHOLD or WEIGHT that waits on a pass, with a window end waiting in the input register
+     - The write is performed when the pass ends, and the window end waits until the written value is in its
+       register, also after a pass of an empty window, whose clear ends before the pass. A write that clears the run
+       enable therefore keeps the window end waiting, and a THRESHOLD or WEIGHT write is used by its pass.
    * - Two window ends back to back
      - The second waits for the first pass and its clear, then runs a pass of an empty window, which gives one
        window-end word.

@@ -1,6 +1,40 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 corrects one case of the register port by an engineering change order on the signed-off layout of
+release 1.0. The RTL, testbench, constraints and flow of 1.0 are frozen, so that ``make`` rebuilds the 1.0 database.
+The changes to the RTL, the testbench and its cases form one patch (``eco/``), which ``make`` applies to a copy of
+the frozen sources, and the layout change is a scripted stage on the 1.0 routed database. The ECO has its own
+sign-off configuration with the same limits and a frozen table that holds the ports, pins, pin order, outline,
+clock tree and placement of 1.0.
+
+What changed and why:
+
+* A register write that waits on a pass could land after a waiting window end had been swapped in. After the pass
+  of an empty window the clear ends before the pass, so the write was performed in the cycle in which the window end
+  was swapped in with the old run enable, two cycles before the write reached its register. A CONTROL write that
+  cleared the run enable then did not hold the window end. The register file now holds a waiting window end from the
+  cycle in which a write is sampled until it has reached its register (``write_busy``), and the interface document
+  gives the case with its outcome (Interface, Meeting requests). The ``meetings`` run fails on the 1.0 RTL and
+  passes on 1.1 (run r13). The reference model applies writes in command order and did not share the fault.
+* The hold repair after routing now works on the sign-off extraction. The flow's repair of 1.0 judged hold on the
+  global-route estimate, which gives long nets about twice the extracted capacitance, so it saw none of the misses at
+  the SRAM mask and data inputs and left 0.029 ns at the fast corner. The ECO's repair reads the 1.0 sign-off
+  extraction per corner and repairs to 0.1 ns.
+* The testbench varies the phase and frequency of ``cfg_clk`` by run, and prints the acknowledge latencies and
+  alignments that each run reached (Verification, Testbench).
+* The specification explains where the spike FIFO stands and what a new layout would change first (Antlia-SCE
+  specification, Floorplan).
+
+The layout change copies 10 cells of the new enable of the window swap into the 1.0 database and removes the 6
+cells of the old one, adds delay cells, buffers and antenna diodes in the repair, and routes the touched nets again.
+No cell of 1.0 moves, and the clock tree, pins and outline are those of 1.0.
+
+Each release is named by its commit. Release 1.0 is commit 3318476.
+
 Release 1.0
 -----------
 

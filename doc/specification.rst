@@ -396,7 +396,7 @@ pin edges of both rows face the central logic band. Data flows west to east thro
 
 The count banks take the west ends, with binning, the scheduler and the window buffer beside them and the event pins
 on the west edge. Membrane banks 0 and 2 face each other across lane A near the middle, and banks 1 and 3 across lane
-B at the east end, with the FIFO and the spike pins on the east edge. The south row leaves one pin channel between
+B at the east end, with the spike pins on the east edge. The south row leaves one pin channel between
 ``u_count_bank1`` and ``u_membrane_bank2`` for the register port, scan, test, clock and reset pins (97 pins) and the
 clock trunk. The macros block Metal1 to Metal4, so no signal crosses them.
 
@@ -423,6 +423,20 @@ channel of 75 um needs a core 2,431.6 um wide, so the aspect is 1.60, the top of
      - 850.4 um
 
 The first global route with a 50 um channel overflowed in and beside the channel, which set the wider channel.
+
+The spike FIFO is placed without a region, and the timing-driven placer puts it in the south-west half of the band
+(run r11). Its 32 entries (1,344 cells) are centred at x = 774 um and its output register lies between x = 800 and
+1,150 um, while the spike pins stand on the east edge at x = 2,446 um. The FIFO's stall and ``stall_ahead`` gate the
+clocks of binning, the scheduler, the window buffer and the pipeline, whose cells lie west of x = 1,300 um, and the
+placer weights those nets more than the port paths. The storage and the output register follow the stall logic
+because they share its counters.
+
+The cost is on the port side. The ``spk_ready`` input reaches the serial clock gate of the FIFO
+(``u_spike_fifo.u_gate_serial``) across about 1,550 um of band, and this path has 0.99 ns of slack at the slow
+corner, the least of any port (sign-off of run r11). The slack meets the specification's budget, so release 1.1
+keeps the placement. A new layout would first fence the storage, the read side and the output register at the east
+end of the band between membrane banks 1 and 3, and leave the record and spike counters with the stall logic in the
+middle, so that only the stall and the write data cross the band.
 
 Power grid
 ~~~~~~~~~~

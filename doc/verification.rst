@@ -10,8 +10,10 @@ design's JSON file, and a run passes when its last line is ``BENCH PASS``.
 Testbench
 ---------
 
-``clk`` runs at 9.708 ns and ``cfg_clk`` at 40 ns. The first ``cfg_clk`` edge comes at 13.371 ns, so the edges of
-the two clocks never meet and the phase between them is the same in every run. Inputs are driven and outputs
+``clk`` runs at 9.708 ns and ``cfg_clk`` near 40 ns. The phase of ``cfg_clk`` (its first edge between 1 and
+41 ns) and a frequency offset of 100 to 400 ppm either way are taken from a hash of the run's name, or from
+``+cfg_seed``, so each run sees its own alignment, and the alignment drifts within a run. The release 1.0 bench
+started ``cfg_clk`` at 13.371 ns at exactly 40 ns in every run. Inputs are driven and outputs
 sampled at the falling edge of their clock. A watchdog fails a run that makes no progress (no event taken, no word
 received, no register access completed) for 40,000 core cycles, or that runs past 400,000 cycles.
 
@@ -67,8 +69,17 @@ These checks apply in every run:
 
 The core counts as free for an access that meets no reset of either clock domain, starts more than four core
 cycles after a core reset ends, and sees no window end taken before it is acknowledged. A write to CONTROL, a
-THRESHOLD or a WEIGHT register must also start with no pass open and no window end waiting. Because the phase between the clocks is fixed, every checked access of
-these runs is acknowledged at the fifth edge, and the sixth is not reached.
+THRESHOLD or a WEIGHT register must also start with no pass open and no window end waiting.
+
+Each run prints how many checked accesses were acknowledged at each edge, and at which eighth of the ``clk`` period
+after a ``clk`` edge the ``cfg_clk`` edge that registered ``reg_req`` fell. A latency outside the fifth and sixth
+edges fails the run; the check was seen to fail with the range narrowed to the sixth edge alone. In steady state the
+round trip (three core cycles and one of alignment, at most 38.8 ns) is shorter than one ``cfg_clk`` period, so a
+simulation without delays gives the fifth edge. The sixth is seen on the first access after the first core reset,
+while the ``cfg_clk`` side of the acknowledge synchronizer leaves reset (``ready_alternate``, ``cfg_reset`` and
+``meetings``). A synchronizer flop that resolves the other way after a metastable sample cannot be produced in this
+simulation. The release 1.0 bench also saw every alignment within a run, because 40 ns is not a multiple of the
+core period, and reached only the fifth edge.
 
 Runs
 ----
@@ -123,6 +134,11 @@ Runs
        after the thresholds drop
      - high in 70% of cycles
      - the first window end must be taken in the first cycle after initialization
+   * - ``meetings``
+     - six meetings of a register write, the pass of a second window and a third window end that waits in the
+       input register (release 1.1)
+     - high
+     - see Meeting requests below
    * - ``extremes``
      - sums at both ends of their range, thresholds of 0 and 127, channels disabled
      - high in 50% of cycles
@@ -131,6 +147,52 @@ Runs
      - one event in every input tile in turn, 128 passes, channel 0 firing at every issued position
      - high in 90% of cycles
      - a tile that the search or the clear misses changes the words
+
+Meeting requests
+----------------
+
+The ``meetings`` run plays the interface document's rows for a write that waits on a pass while a window end waits
+in the input register (Interface, Meeting requests). Two window ends are offered back to back, so the second pass is
+of an occupied or an empty window, a write reaches the core during that pass, and a third window end is offered
+at once. Each meeting is played three times on the same windows with ``spk_ready`` high. The first trial finds the
+cycle of the second swap. The second sends a STATUS read timed as the write will be, which must read pass busy with
+the bank of the second swap. The third sends the write. The run fails unless the write trial repeats its probe
+exactly (the same request lead, second swap, third window end and second window-end word) and the third window end
+is taken before the second pass's window-end word, so no meeting can pass without taking place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Write
+     - Second window
+     - Expected
+   * - 1
+     - CONTROL, run enable clear
+     - occupied
+     - the third window end waits, with ``evt_ready`` low and no window-end word, until 300 cycles after the
+       acknowledge and a second write sets the run enable
+   * - 2
+     - CONTROL, run enable set, channels 4 to 7 disabled
+     - empty
+     - the third pass matches the model with the new channel enables
+   * - 3
+     - THRESHOLD0
+     - empty
+     - the third pass matches the model with the new thresholds
+   * - 4
+     - WEIGHT0
+     - empty
+     - the third pass matches the model with the new weights
+   * - 5 and 6
+     - CONTROL, run enable clear, sampled in the second and third cycle of the pass
+     - empty
+     - as meeting 1
+
+The generator refuses a meeting in which the old and new values give the same words. The reference model has no
+timing: it applies writes in command order and holds a window end while the run enable is clear, so it does not
+share the release 1.0 fault. On the release 1.0 RTL the run fails at meeting 5, where the third window end is
+swapped in seven cycles after it is taken (run r13).
 
 Stall probe
 -----------
@@ -154,7 +216,8 @@ Coverage
 --------
 
 Sign-off counts the lines and branches of the RTL that all runs together reach. The function groups of sign-off
-(lock, design, bench, coverage and mutants, as CI runs them) on the frozen RTL of r06 with this bench give:
+(lock, design, bench, coverage and mutants, as CI runs them) give the same figures on the frozen RTL of r06 with the
+release 1.0 bench and on the patched RTL and bench of release 1.1 (run r14):
 
 .. list-table::
    :header-rows: 1
@@ -183,14 +246,22 @@ of 20 to be caught. The same sign-off run gives:
      - Caught
      - Set aside
      - Survived
-   * - all modules
+   * - all modules, release 1.0
      - 26 of 30 (86.7%)
      - 1
      - 4
-   * - control logic
+   * - all modules, release 1.1
+     - 27 of 30 (90%)
+     - 1
+     - 3
+   * - control logic, both releases
      - 18 of 20 (90%)
      - 0
      - 2
+
+The draw is the same for both releases, because the patch of 1.1 leaves the drawn lines in place. In release 1.1
+the ``meetings`` run catches mutant 29, the last row below, whose dropped pending term then releases a waiting
+window end one cycle early (meeting 6). The other survivors are unchanged.
 
 The mutant set aside keeps a clock gate's test enable low, which shows only in scan shift. No port behaviour that
 the specification or the interface document fixes can show any of the survivors below, so they stay listed with
@@ -237,6 +308,7 @@ it does not on this design.
        which the mutant leaves unchanged. For a waiting write it fixes only that the write waits while the pass is
        busy, is performed after it, and that the pass uses the old value. All three hold. The fields sampled
        again are the ones held on the ``cfg_clk`` side, so they are the same.
+       Caught in release 1.1 by ``meetings``.
 
 The mutant report of the sign-off run (``mutants/mutants.csv``) names the run that caught each mutant. The
 ``windows`` run is named for 32 of the 44.

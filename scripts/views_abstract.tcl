@@ -15,7 +15,8 @@ set channel [open $::env(REPORT)]
 set inputs [dict get [json::json2dict [read $channel]] inputs]
 close $channel
 foreach {item file} [list database $::env(ODB) layout $::env(GDS)] {
-  set signed [dict filter $inputs key */[file tail $file]]
+  # the ECO's run also lists its start database, so the entry is found by its whole path
+  set signed [dict filter $inputs script {key value} {expr {[file normalize $key] eq [file normalize $file]}}]
   set digest [lindex [exec sha256sum $file] 0]
   judge [expr {[dict size $signed] == 1 && [lindex [dict values $signed] 0] eq $digest}] "$item as signed off" \
     "[file tail $file] [string range $digest 0 11], sign-off input [string range [lindex [dict values $signed] 0] 0 11]"
