@@ -18,3 +18,22 @@ antlia_sce,setup_slack_ns,0.848448
 antlia_sce,synth_cells,29610
 antlia_sce,timed_endpoints,18670
 antlia_sce,wire_length_um,2.39365e+06
+antlia_sce_eco,bench_fifo_full_cycles,0
+antlia_sce_eco,bench_pass_cycles,2068
+antlia_sce_eco,bench_pass_spikes,938
+antlia_sce_eco,bench_window_cycles,3082
+antlia_sce_eco,bench_workload_end_ns,110176
+antlia_sce_eco,bench_workload_start_ns,30260
+antlia_sce_eco,cell_area_um2,543709
+antlia_sce_eco,core_area_um2,3.71232e+06
+antlia_sce_eco,die_area_um2,3.74544e+06
+antlia_sce_eco,excepted_endpoints,2480
+antlia_sce_eco,exceptions,16
+antlia_sce_eco,hold_slack_ns,0.100713
+antlia_sce_eco,max_delays_ns,49.708
+antlia_sce_eco,period_ns,9.708
+antlia_sce_eco,power_mw,49.3389
+antlia_sce_eco,setup_slack_ns,0.840403
+antlia_sce_eco,synth_cells,29619
+antlia_sce_eco,timed_endpoints,18670
+antlia_sce_eco,wire_length_um,2.39874e+06
