@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the functional patch of an ECO as OpenROAD commands.
-
-The patched RTL's netlist (new) is compared with the frozen RTL's netlist (old)
-at every register, macro and port, and at every net that keeps an RTL name in
-both.  Where the logic in front of such a point differs, the gates between it
-and the nearest unchanged points are copied from the new netlist into the
-routed database (db), and the gates that then drive nothing are removed.  The
-patched database is simulated against the new netlist before anything is
-written.
-"""
+"""Writes the functional patch of an ECO as OpenROAD commands."""
 
 import argparse
 import json
@@ -172,38 +163,23 @@ class Netlist:
             module = json.load(open(json_path))['modules'][top]
         self.ports = module['ports']
         self.cells = {}
-        self.driver = {}
-        self.loads = defaultdict(list)
         self.names = defaultdict(set)
         self.net_bits = {}
         for name, cell in module['cells'].items():
             if cell['type'] not in cells:
                 raise SystemExit(f'cone_patch: no Liberty view of {cell["type"]} ({name})')
             self.cells[name] = {'type': cell['type'], 'pins': {}}
-            view = cells[cell['type']]
             for bus, bits in cell['connections'].items():
-                direction = view['pins'].get(bus)
                 for index, bit in enumerate(bits):
                     pin = bus if len(bits) == 1 else f'{bus}[{index}]'
                     self.cells[name]['pins'][pin] = bit
-                    if direction == 'output':
-                        self.driver[bit] = (name, pin)
-                    elif direction == 'input':
-                        self.loads[bit].append((name, pin))
-        for name, port in self.ports.items():
-            for index, bit in enumerate(port['bits']):
-                label = name if len(port['bits']) == 1 else f'{name}[{index}]'
-                if port['direction'] == 'input':
-                    self.driver[bit] = ('<port>', label)
-                else:
-                    self.loads[bit].append(('<port>', label))
+        rebuild(self)
         for name, net in module['netnames'].items():
             for index, bit in enumerate(net['bits']):
                 # the database escapes brackets that are part of a name
                 label = odb_name(name) if len(net['bits']) == 1 else f'{name}[{index}]'
                 self.names[bit].add(label)
                 self.net_bits[label] = bit
-        self.root_cache = {}
 
     def view(self, cell):
         return self.library[self.cells[cell]['type']]
@@ -383,6 +359,8 @@ def main():
     db = Netlist(arguments.db, arguments.liberty, arguments.top, library)
 
     # cut points: nets with the same RTL name in both netlists, found in the database
+    # The logic between a changed cut point or register input and the nearest unchanged ones is copied from the new
+    # netlist, and the gates that then drive nothing are removed.
     old_roots = old.root_names()
     new_roots = new.root_names()
     db_roots = db.root_names()
