@@ -1,8 +1,8 @@
-Run r12: release run at v1.0
-============================
+Run r12: release run of release 1.0
+===================================
 
-r12 is ``make signoff`` on a fresh clone of commit 3318476, tagged v1.0, with an empty build folder and the thread
-counts pinned in the Makefile (flow 8, sign-off 8). The clone stood beside the project, so sign-off compared the
+r12 is ``make signoff`` on a fresh clone of commit 3318476, the commit of release 1.0, with an empty build folder
+and the thread counts pinned in the Makefile (flow 8, sign-off 8). The clone stood beside the project, so sign-off compared the
 limits in ``signoff/`` with the locked ones. The flow took 20 minutes, the sign-off run 16 and the own checks and
 views 2.
 

@@ -130,7 +130,7 @@ deck's markers, and area the standard-cell area.
      - 542,230
      - r11_clean_signoff.rst
    * - r12
-     - 3318476 (v1.0), clean checkout
+     - 3318476 (release 1.0), clean checkout
      - GDS, full sign-off (SIGNOFF PASS), views
      - 0.848 (sign-off)
      - 0.00 (flow)
@@ -139,3 +139,23 @@ deck's markers, and area the standard-cell area.
      - 0 router, 0 deck
      - 542,230
      - r12_release.rst
+   * - r13
+     - 85572eb, patched copy, bench only
+     - bench on the 1.0 RTL (fails meeting 5) and on the 1.1 RTL (passes)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r13_meetings.rst
+   * - r14
+     - b007301, ECO on r11's database
+     - GDS of the ECO, full sign-off of the ECO (SIGNOFF PASS with the record written)
+     - 0.840 (sign-off)
+     - 0.00 (flow)
+     - 0.101 (sign-off, fast)
+     - not read (incremental route prints none)
+     - 0 router, 0 deck
+     - 543,709
+     - r14_eco.rst
