@@ -271,17 +271,21 @@ updated nor fires. The run enable gates the swap of a waiting window end.
 Meeting requests
 ----------------
 
+A register access meets the core's other requests in the cycle in which the core samples its request, once the
+request has crossed into the ``clk`` domain. A STATUS read issued at the same time shows the state that such an
+access meets.
+
 .. list-table::
    :header-rows: 1
 
    * - Requests that meet
      - Outcome
    * - A write to CONTROL, THRESHOLD or WEIGHT while a pass is busy
-     - The write waits without acknowledge and is performed when the pass ends, before its clear. The pass uses the
-       old value.
+     - The write waits without acknowledge and is performed when the pass ends, before a window end that waits
+       behind the pass is swapped in. The pass uses the old value.
    * - A write that was acknowledged before a window-end word was offered
      - The pass of that window uses the new value.
-   * - A write issued while a window end waits in the input register
+   * - A write sampled while no pass is busy and a window end waits in the input register
      - The order is free: the pass may use the old or the new value. Reload with the run enable clear to fix it.
    * - A read of any register during a pass
      - Performed at once. STATUS shows the state at the core's sampling cycle.
