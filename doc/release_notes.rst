@@ -33,6 +33,19 @@ The layout change copies 10 cells of the new enable of the window swap into the 
 cells of the old one, adds delay cells, buffers and antenna diodes in the repair, and routes the touched nets again.
 No cell of 1.0 moves, and the clock tree, pins and outline are those of 1.0.
 
+Known limits of release 1.1 are those of release 1.0 below, with these changes:
+
+* The waiting write of the last item of 1.0 is corrected.
+* Hold at the fast corner has 0.10 ns of slack in place of 0.029 ns.
+* Five mutants survive (9, 12, 18, 95 and 99); the ``meetings`` run catches mutant 29.
+* The acknowledge latency of the register port reaches its sixth ``cfg_clk`` edge only on the first access after
+  the first core reset, since a simulation without delays has a round trip shorter than one ``cfg_clk`` period. A
+  synchronizer that resolves late after a metastable sample is not simulated.
+* The layout's scripts for the ECO repeat the procedures of the flow's routing repair (pins of a net, locking around
+  legalization), because the flow's files are frozen with release 1.0.
+* The spike FIFO keeps its place in the middle of the band, which leaves ``spk_ready`` 0.99 ns of slack at the slow
+  corner (Antlia-SCE specification, Floorplan).
+
 Each release is named by its commit. Release 1.0 is commit 3318476.
 
 Release 1.0
@@ -106,4 +119,4 @@ Known limits and listed misses
   CONTROL write that waits for that pass with the run enable clear is then performed in the same cycle in which a
   waiting window end can start the next pass with the old run enable. The interface's wording ("performed when
   the pass ends, before its clear") does not describe this case. It was found by reading the RTL and was not
-  simulated.
+  simulated in release 1.0. Release 1.1 corrects it.
