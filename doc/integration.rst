@@ -8,8 +8,10 @@ layer beyond its east edge, and it feeds ``clk`` from a tree shared with those t
 ports and registers is given in the interface document (Interface), and the function in the specification
 (Antlia-SCE specification).
 
-Every figure below names the run that produced it. The timing and clock figures are printed again by ``make views``
-for any later run, in the logs of the views folder.
+Every figure below names the run that produced it. The views of release 1.1 are written from the ECO's database of
+run r15, which keeps the ports, pins, outline, clock tree and placement of release 1.0, so figures of run r11 that the
+ECO cannot move are given as they were measured on 1.0. The timing and clock figures are printed again by
+``make views`` for any later run, in the logs of the views folder.
 
 Views
 -----
@@ -54,7 +56,7 @@ The die is 2,446.56 x 1,530.90 um with its origin at the lower left corner, wher
 ``ORIGIN`` also lie. The core runs from (4.80, 3.78) to (2,441.76, 1,527.12) um. Every signal pin is a rectangle of
 0.20 x 0.72 um that touches the die edge, with its long side across the edge.
 
-.. list-table:: Pins of run r11, positions along the edge
+.. list-table:: Pins of run r11, kept by the ECO of release 1.1, positions along the edge
    :header-rows: 1
 
    * - Edge
@@ -95,13 +97,13 @@ two nets then alternate 18.9 um apart, so each net repeats every 37.8 um. There 
 TopMetal2 is left free for the chip's grid, which lands on the straps through TopVia2. Every strap must be joined to
 the chip's grid, because the drop below was analysed with each strap fed as an ideal supply.
 
-.. list-table:: Power and static drop, sign-off run r11
+.. list-table:: Power and static drop, ECO sign-off of run r15
    :header-rows: 1
 
    * - Figure
      - Value
    * - power over the throughput workload (``func`` mode, typical corner, 1.20 V, 25 C)
-     - 49.30 mW, of which the six SRAMs take 31.29 mW and the clock network 9.37 mW
+     - 49.34 mW, of which the six SRAMs take 31.29 mW and the clock network 9.37 mW
    * - worst static drop on VDD
      - 0.455 mV (0.038% of 1.20 V)
    * - worst static drop on VSS
@@ -119,7 +121,7 @@ clock edge at the sg13g2_buf_2 that the constraints put before each clock pin to
 They are taken on the sign-off extraction with the 5% derates applied and the late arrival, as the project's clock
 report takes them.
 
-.. list-table:: Clock insertion, run r11
+.. list-table:: Clock insertion, run r15
    :header-rows: 1
 
    * - Sinks
@@ -128,36 +130,36 @@ report takes them.
      - Fast corner, least / mean / largest (ns)
      - Fast skew (ns)
    * - ``clk``, 3,518 flops
-     - 2.244 / 2.335 / 2.466
-     - 0.223
+     - 2.245 / 2.338 / 2.467
+     - 0.222
      - 0.954 / 0.997 / 1.059
      - 0.105
    * - ``clk``, 6 SRAMs
-     - 1.942 / 1.966 / 1.991
-     - 0.049
-     - 0.823 / 0.841 / 0.853
+     - 1.942 / 1.968 / 1.999
+     - 0.057
+     - 0.823 / 0.842 / 0.852
      - 0.029
    * - ``clk``, flops and SRAMs
-     - 1.942 / - / 2.466
-     - 0.525
+     - 1.942 / - / 2.467
+     - 0.524
      - 0.823 / - / 1.059
      - 0.236
    * - ``cfg_clk``, 123 flops
-     - 1.190 / 1.248 / 1.325
+     - 1.193 / 1.250 / 1.328
      - 0.136
-     - 0.498 / 0.525 / 0.562
+     - 0.500 / 0.527 / 0.564
      - 0.064
 
-The SRAM clock pins lead the flops' mean by 0.369 ns at the slow corner and 0.156 ns at the fast corner in run r11,
-which eases hold at the SRAM inputs. The skew from the first SRAM to the latest flop, 0.525 ns at the slow corner,
+The SRAM clock pins lead the flops' mean by 0.369 ns at the slow corner and 0.155 ns at the fast corner in run r15,
+which eases hold at the SRAM inputs. The skew from the first SRAM to the latest flop, 0.524 ns at the slow corner,
 is within the specification's 0.6 ns.
 
 To balance the block with its neighbours, their registers should see the block's mean arrival at its registers,
-from which every port budget counts. In run r11 that mean, midway between the early and late arrivals, is 2.224 ns
-for ``clk`` and 1.189 ns for ``cfg_clk`` at the slow corner, and 0.949 ns and 0.501 ns at the fast corner. The
+from which every port budget counts. In run r15 that mean, midway between the early and late arrivals, is 2.226 ns
+for ``clk`` and 1.191 ns for ``cfg_clk`` at the slow corner, and 0.950 ns and 0.503 ns at the fast corner. The
 timing models carry the insertion without derates as the clock pins' ``min_clock_tree_path`` and
-``max_clock_tree_path``: 1.805 and 2.304 ns for ``clk`` and 0.941 and 1.076 ns for ``cfg_clk`` at the slow corner,
-0.764 and 0.989 ns and 0.404 and 0.470 ns at the fast corner.
+``max_clock_tree_path``: 1.805 and 2.304 ns for ``clk`` and 0.949 and 1.084 ns for ``cfg_clk`` at the slow corner,
+0.764 and 0.989 ns and 0.411 and 0.477 ns at the fast corner.
 
 Port timing
 -----------
@@ -199,18 +201,18 @@ added to every input delay and taken from every output delay. The late arrival o
 goes into the max delays and the early arrival into the min delays, as the sign-off times them, and because the
 arrival moves by more than 1 ns between the corners each mode has a file per corner.
 
-.. list-table:: Arrivals folded into the budgets, run r11
+.. list-table:: Arrivals folded into the budgets, run r15
    :header-rows: 1
 
    * - Clock
      - Slow corner, late / early (ns)
      - Fast corner, late / early (ns)
    * - ``clk``
-     - 2.335 / 2.113
-     - 0.997 / 0.902
+     - 2.338 / 2.115
+     - 0.998 / 0.903
    * - ``cfg_clk``
-     - 1.247 / 1.129
-     - 0.525 / 0.475
+     - 1.250 / 1.131
+     - 0.528 / 0.478
 
 Every output is driven by a flop through one buffer. The inputs are registered as the table shows, traced on the
 worst paths of run r06.
@@ -238,9 +240,9 @@ latency, with no hold check, and the constraints give the reason for each. The s
 removal and clock-gating checks, which OpenSTA leaves out unless they are enabled.
 
 The timing models hold no on-chip variation. ``write_timing_model`` leaves the derates out of its arcs, so the chip's
-own derates on the model's delay arcs are the only variation applied. In run r11 the derated netlist has up to
-0.266 ns less slack at the ports than the model at the slow corner, and 0.100 ns less at the fast corner. The model
-agrees with the netlist timed without derates within 30 ps. Where that margin matters, the block is timed flat from
+own derates on the model's delay arcs are the only variation applied. In run r15 the derated netlist has up to
+0.269 ns less slack at the ports than the model at the slow corner, and 0.101 ns less at the fast corner. The model
+agrees with the netlist timed without derates within 30 ps (16 ps at most in run r15). Where that margin matters, the block is timed flat from
 the netlist, the extraction and the hand-off constraints, which reproduce the sign-off's slack at every endpoint
 within 1 ps.
 
@@ -284,7 +286,7 @@ clock pins are driven at 25 MHz (40 ns) in phase, ``scan_en`` is high, and ``tes
 opens every clock gate, and in the functional mode both ``scan_en`` and ``test_mode`` are held low. A lockup latch
 (sg13g2_dllrq_1) sits wherever a chain passes between ``clk`` and ``cfg_clk``.
 
-.. list-table:: Scan chains, own scan shift simulation of run r11
+.. list-table:: Scan chains, own scan shift simulation of run r15
    :header-rows: 1
 
    * - Chains

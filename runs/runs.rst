@@ -159,3 +159,13 @@ deck's markers, and area the standard-cell area.
      - 0 router, 0 deck
      - 543,709
      - r14_eco.rst
+   * - r15
+     - 3a6b517, clean checkout (release 1.1)
+     - GDS of 1.0 and of the ECO, full sign-off of both (SIGNOFF PASS), own checks and views of the ECO
+     - 0.840 (sign-off, ECO)
+     - 0.00 (flow)
+     - 0.101 (sign-off, fast, ECO)
+     - 0 (1.0)
+     - 0 router, 0 deck
+     - 543,709
+     - r15_release_1_1.rst
