@@ -563,3 +563,9 @@ RTL freeze
 
 The RTL is frozen from run r06 on. A later change to it needs a reason from a report, a review or a failing test,
 and the outline given under Floorplan stays as it is.
+
+Release 1.0 froze the RTL, the testbench, the constraints and the flow's settings and hooks, so that ``make``
+rebuilds its database. Release 1.1 changes the register file and the event input (``write_busy``, Interface, Meeting
+requests) through a patch that ``make`` applies to a copy of the frozen sources. Its layout is an engineering change
+order on the routed 1.0 database, which copies the changed logic into the layout and keeps the ports, pins, outline,
+clock tree and placement of 1.0.
