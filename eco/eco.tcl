@@ -2,7 +2,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # pins of every signal net before the change
 proc ::net_pins {net} {
@@ -24,8 +23,6 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-report_worst_slack -max
-report_worst_slack -min
 
 remove_fillers
 
