@@ -62,7 +62,8 @@ report=$signoff/report.json
 
 # layout, abstract and netlists
 cp "$results/6_final.gds" "$views/$design.gds"
-step layout env ODB="$odb" VIEWS="$views" openroad -exit -no_init -threads 2 scripts/views_layout.tcl
+cell_lefs="$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$sram.lef"
+step layout env ODB="$odb" VIEWS="$views" CELL_LEFS="$cell_lefs" openroad -exit -no_init -threads 2 scripts/views_layout.tcl
 
 # parasitics from the sign-off extraction
 for corner in "${corners[@]}"; do

@@ -100,6 +100,44 @@ foreach mterm [$master getMTerms] {
 judge [expr {[llength $supply] == 2 && [lsearch -not -all $supply "* $supply_layer"] eq ""}] "supply pins" \
   [join $supply ", "]
 
+# antenna areas
+# A chip's antenna check sees the block's gates, drivers and wires only through these values, so every signal pin
+# needs them: partial metal area on the pin's own layer, gate area on an input and diffusion area on an output.
+set channel [open $::env(LEF)]
+set pin_name ""
+set stated {}
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> pin_name]} {
+  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin_name} {
+    set pin_name ""
+  } elseif {$pin_name ne "" && [regexp {^\s*ANTENNA(GATE|DIFF|PARTIALMETAL)AREA\s+(\S+)\s+LAYER\s+(\S+)} $line -> kind value layer] \
+    && $value > 0} {
+    dict lappend stated $pin_name "$kind $layer"
+  }
+}
+close $channel
+set lacking {}
+set counts {GATE 0 DIFF 0 PARTIALMETAL 0}
+foreach mterm [$master getMTerms] {
+  set pin_name [$mterm getName]
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set found [expr {[dict exists $stated $pin_name] ? [dict get $stated $pin_name] : {}}]
+  set needed [list "PARTIALMETAL [lindex [boxes [$mterm getMPins] getGeometry] 0 0]" \
+    [expr {[$mterm getIoType] eq "INPUT" ? "GATE *" : "DIFF *"}]]
+  foreach pattern $needed {
+    if {[lsearch -glob $found $pattern] < 0} {
+      lappend lacking "$pin_name [lindex $pattern 0]"
+    } else {
+      dict incr counts [lindex $pattern 0]
+    }
+  }
+}
+judge [expr {![llength $lacking]}] "antenna areas" \
+  "gate area on [dict get $counts GATE] inputs, diffusion area on [dict get $counts DIFF] outputs,\
+  partial metal area on [dict get $counts PARTIALMETAL] pins, [llength $lacking] lacking [first $lacking]"
+
 # obstructions
 set layers {}
 foreach box [$master getObstructions] {

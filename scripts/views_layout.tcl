@@ -1,4 +1,4 @@
-# run as: ODB=.../6_final.odb VIEWS=build/views openroad -exit -no_init scripts/views_layout.tcl
+# run as: ODB=.../6_final.odb VIEWS=build/views CELL_LEFS="CELLS SRAM" openroad -exit -no_init scripts/views_layout.tcl
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set name [$block getName]
@@ -81,6 +81,178 @@ proc obstruction {layer} {
   return $rects
 }
 
+# antenna areas of the library pins
+# The database holds no antenna values that Tcl can read, so they are taken from the LEF files that the flow read.
+proc library_areas {files} {
+  set areas {}
+  foreach file $files {
+    set channel [open $file]
+    set macro ""
+    set pin ""
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+        set pin ""
+      } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+        set pin ""
+      } elseif {$pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+(\S+)} $line -> kind value]} {
+        set key [list $macro $pin [string tolower $kind]]
+        if {![dict exists $areas $key] || [dict get $areas $key] < $value} {
+          dict set areas $key $value
+        }
+      }
+    }
+    close $channel
+  }
+  return $areas
+}
+set library [library_areas $::env(CELL_LEFS)]
+
+proc area {master pin kind} {
+  set key [list $master $pin $kind]
+  if {[dict exists $::library $key]} {
+    return [dict get $::library $key]
+  }
+  return 0.0
+}
+
+# conductors of a net: the pin's shapes, each wire segment and via, and the cell pins
+# An element is its routing level, its kind, its gate and diffusion areas and its boxes, each a level and a
+# rectangle. A via is taken as its bounding box on both of its layers, and a cell pin as its bounding box.
+proc net_elements {net bterm} {
+  set elements {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set level [[$box getTechLayer] getRoutingLevel]
+      lappend elements [list $level pin {0 0} [list [list $level [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set levels {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > 0} {
+          lappend levels [[$box getTechLayer] getRoutingLevel]
+        }
+      }
+    }
+    set level [tcl::mathfunc::min {*}$levels]
+    set master [[$iterm getInst] getMaster]
+    set pin [[$iterm getMTerm] getName]
+    set bbox [$iterm getBBox]
+    lappend elements [list $level cell [list [area [$master getName] $pin gate] [area [$master getName] $pin diff]] \
+      [list [list $level [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]]]
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $elements
+  }
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set segment [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $segment]} {
+      set shape [$segment cget -shape]
+      set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set bottom [[$via getBottomLayer] getRoutingLevel]
+        set top [[$via getTopLayer] getRoutingLevel]
+        lappend elements [list $top via {0 0} [list [list $bottom {*}$rect] [list $top {*}$rect]]]
+      } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+        lappend elements [list $level wire {0 0} [list [list $level {*}$rect]]]
+      }
+    }
+  }
+  return $elements
+}
+
+proc touch {first second} {
+  foreach a $first {
+    lassign $a level x0 y0 x1 y1
+    foreach b $second {
+      lassign $b other u0 v0 u1 v1
+      if {$level == $other && $x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# what is joined to the pin when one level is etched: metal on that level, gate and diffusion areas
+proc joined_areas {elements level} {
+  set reached {}
+  set waiting {}
+  foreach element $elements {
+    if {[lindex $element 0] > $level} {
+      continue
+    }
+    if {[lindex $element 1] eq "pin"} {
+      lappend reached $element
+    } else {
+      lappend waiting $element
+    }
+  }
+  set front $reached
+  while {[llength $front] && [llength $waiting]} {
+    set next {}
+    set rest {}
+    foreach element $waiting {
+      set joined 0
+      foreach seen $front {
+        if {[touch [lindex $seen 3] [lindex $element 3]]} {
+          set joined 1
+          break
+        }
+      }
+      if {$joined} {
+        lappend next $element
+      } else {
+        lappend rest $element
+      }
+    }
+    lappend reached {*}$next
+    set front $next
+    set waiting $rest
+  }
+  set metal 0.0
+  set gate 0.0
+  set diff 0.0
+  foreach element $reached {
+    lassign $element element_level kind areas boxes
+    if {$kind in {pin wire} && $element_level == $level} {
+      lassign [lindex $boxes 0] -> x0 y0 x1 y1
+      set metal [expr {$metal + double($x1 - $x0) * ($y1 - $y0) / $::units / $::units}]
+    }
+    set gate [expr {$gate + [lindex $areas 0]}]
+    set diff [expr {$diff + [lindex $areas 1]}]
+  }
+  list $metal $gate $diff
+}
+
+# Each layer from the pin's upward gets the block's metal on it that is joined to the pin when the layer is
+# etched, with the gate and diffusion areas joined by then. A chip's antenna check adds its own wire to these.
+# Routing jumps to a higher layer in front of a gate, so a gate often joins the pin only at a higher layer.
+set antenna {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+    continue
+  }
+  set elements [net_elements $net $bterm]
+  set pin_level [tcl::mathfunc::min {*}[lmap element [lsearch -all -inline -index 1 $elements pin] { lindex $element 0 }]]
+  set top_level [tcl::mathfunc::max {*}[lmap element $elements { lindex $element 0 }]]
+  set layers {}
+  for {set level $pin_level} {$level <= $top_level} {incr level} {
+    set layer [[[ord::get_db_tech] findRoutingLayer $level] getName]
+    dict set layers $layer [joined_areas $elements $level]
+  }
+  dict set antenna [$bterm getName] $layers
+}
+
 # abstract
 set lef [open [file join $::env(VIEWS) $name.lef] w]
 puts $lef "VERSION 5.8 ;"
@@ -98,6 +270,25 @@ foreach pin $pins {
   puts $lef "  PIN $pin_name"
   puts $lef "    DIRECTION $direction ;"
   puts $lef "    USE $use ;"
+  if {[dict exists $antenna $pin_name]} {
+    set model {}
+    dict for {layer areas} [dict get $antenna $pin_name] {
+      lassign $areas metal gate diff
+      if {$metal > 0} {
+        puts $lef [format "    ANTENNAPARTIALMETALAREA %.4f LAYER %s ;" $metal $layer]
+      }
+      if {$diff > 0} {
+        puts $lef [format "    ANTENNADIFFAREA %.4f LAYER %s ;" $diff $layer]
+      }
+      if {$gate > 0} {
+        lappend model [format "      ANTENNAGATEAREA %.4f LAYER %s ;" $gate $layer]
+      }
+    }
+    if {[llength $model]} {
+      puts $lef "    ANTENNAMODEL OXIDE1 ;"
+      puts $lef [join $model \n]
+    }
+  }
   puts $lef "    PORT"
   foreach layer [lsort -unique [lmap box $boxes { lindex $box 0 }]] {
     puts $lef "      LAYER $layer ;"
@@ -144,4 +335,4 @@ dict for {master_name master} $used {
 }
 write_verilog -remove_cells $physical [file join $::env(VIEWS) $name.v]
 write_verilog -include_pwr_gnd -remove_cells $physical [file join $::env(VIEWS) $name.pg.v]
-puts "views: $name.lef, $name.v and $name.pg.v written, [llength $pins] pins, left out [lsort $physical]"
+puts "views: $name.lef, $name.v and $name.pg.v written, [llength $pins] pins, [dict size $antenna] with antenna areas, left out [lsort $physical]"
