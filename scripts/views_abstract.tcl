@@ -106,6 +106,7 @@ judge [expr {[llength $supply] == 2 && [lsearch -not -all $supply "* $supply_lay
 set channel [open $::env(LEF)]
 set pin_name ""
 set stated {}
+set values {}
 foreach line [split [read $channel] \n] {
   if {[regexp {^\s*PIN\s+(\S+)} $line -> pin_name]} {
   } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin_name} {
@@ -113,6 +114,7 @@ foreach line [split [read $channel] \n] {
   } elseif {$pin_name ne "" && [regexp {^\s*ANTENNA(GATE|DIFF|PARTIALMETAL)AREA\s+(\S+)\s+LAYER\s+(\S+)} $line -> kind value layer] \
     && $value > 0} {
     dict lappend stated $pin_name "$kind $layer"
+    dict set values $pin_name $kind $layer $value
   }
 }
 close $channel
@@ -134,6 +136,21 @@ foreach mterm [$master getMTerms] {
     }
   }
 }
+# The chip's own wire on a layer adds to the block's metal there, against the gate joined by then. Pins with a
+# diode joined by then are left out of the figure.
+set ratios {}
+dict for {pin_name kinds} $values {
+  if {![dict exists $kinds GATE] || ![dict exists $kinds PARTIALMETAL]} {
+    continue
+  }
+  dict for {layer metal} [dict get $kinds PARTIALMETAL] {
+    if {[dict exists $kinds GATE $layer] && ![dict exists $kinds DIFF $layer]} {
+      lappend ratios [list [expr {$metal / [dict get $kinds GATE $layer]}] $pin_name $layer]
+    }
+  }
+}
+set ratios [lsort -real -decreasing -index 0 $ratios]
+result INFO "antenna ratios" [join [lmap ratio [lrange $ratios 0 2] { format "%.0f %s %s" {*}$ratio }] " | "]
 judge [expr {![llength $lacking]}] "antenna areas" \
   "gate area on [dict get $counts GATE] inputs, diffusion area on [dict get $counts DIFF] outputs,\
   partial metal area on [dict get $counts PARTIALMETAL] pins, [llength $lacking] lacking [first $lacking]"
