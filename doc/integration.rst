@@ -10,8 +10,9 @@ ports and registers is given in the interface document (Interface), and the func
 
 Every figure below names the run that produced it. The views of release 1.1 are written from the ECO's database of
 run r15, which keeps the ports, pins, outline, clock tree and placement of release 1.0, so figures of run r11 that the
-ECO cannot move are given as they were measured on 1.0. The timing and clock figures are printed again by
-``make views`` for any later run, in the logs of the views folder.
+ECO cannot move are given as they were measured on 1.0. Run r16 repeated r15 with the same figures, and its views
+add the antenna areas of the abstract. The timing and clock figures are printed again by ``make views`` for any
+later run, in the logs of the views folder.
 
 Views
 -----
@@ -29,7 +30,7 @@ comparisons.
    * - ``antlia_sce.gds``
      - the final layout with fill, as signed off
    * - ``antlia_sce.lef``
-     - abstract with the outline, the pins, the supply pins and the obstructions
+     - abstract with the outline, the pins with their antenna areas, the supply pins and the obstructions
    * - ``antlia_sce_slow_1p08V_125C.lib``, ``antlia_sce_fast_1p32V_m40C.lib``
      - timing models of the ports at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with the
        arcs of both modes
@@ -87,6 +88,22 @@ The die is 2,446.56 x 1,530.90 um with its origin at the lower left corner, wher
 
 The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole die, except the pins and a clearance of the
 layer's spacing around each (0.21 um on Metal2 to Metal5, 1.64 um on TopMetal1). TopMetal2 carries no obstruction.
+
+Antennas
+--------
+
+Each signal pin of the abstract carries the block's side of its net for the chip's antenna check, by layer. For the
+pin's own layer and each layer above it that the net uses, ``ANTENNAPARTIALMETALAREA`` is the block's metal on that
+layer that is joined to the pin when the layer is etched, and ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` are the
+gate and diffusion areas joined to the pin by then. The router often reaches a gate by a jump to a higher layer, so
+on many inputs the gate joins the pin only at Metal5 and the pin's own layer carries metal with no gate.
+
+The kit allows a cumulative ratio of metal to gate area of 200 on each metal layer of a net without a diode. In the
+views of run r16 the largest ratios of the block's own metal to the joined gate, on pins with no diode joined, are
+189 (``evt_y[6]``, Metal3), 179 (``evt_y[5]``, Metal3) and 169 (``evt_pol``, Metal3). The chip's wire on such a net
+adds to the block's metal, so it must stay within (200 - 189) x 0.109 = 1.2 um2 of Metal3 on ``evt_y[6]``, less any
+lower metal, or the chip must put an antenna diode (sg13g2_antennanp) on its side of the net. The areas are written
+from the routed database and read back by OpenROAD. No chip-level antenna check has been run with them.
 
 Power
 -----

@@ -28,6 +28,8 @@ What changed and why:
   alignments that each run reached (Verification, Testbench).
 * The specification explains where the spike FIFO stands and what a new layout would change first (Antlia-SCE
   specification, Floorplan).
+* The abstract's signal pins carry antenna areas by layer, so that a chip's antenna check sees the block's side
+  of each net (Integration notes, Antennas). The abstract of 1.0 had none.
 
 The layout change copies 10 cells of the new enable of the window swap into the 1.0 database and removes the 6
 cells of the old one, adds delay cells, buffers and antenna diodes in the repair, and routes the touched nets again.
@@ -45,6 +47,9 @@ Known limits of release 1.1 are those of release 1.0 below, with these changes:
   legalization), because the flow's files are frozen with release 1.0.
 * The spike FIFO keeps its place in the middle of the band, which leaves ``spk_ready`` 0.99 ns of slack at the slow
   corner (Antlia-SCE specification, Floorplan).
+* Some input pins have no antenna diode inside the block and a long wire on the pin's layer before their gate
+  joins, so the chip may add little metal on that layer to these nets without a diode of its own (Integration
+  notes, Antennas).
 
 Each release is named by its commit. Release 1.0 is commit 3318476.
 

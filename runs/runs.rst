@@ -169,3 +169,13 @@ deck's markers, and area the standard-cell area.
      - 0 router, 0 deck
      - 543,709
      - r15_release_1_1.rst
+   * - r16
+     - 50561d1, clean checkout (release 1.1 repeated); views again at adc8e0f
+     - as r15, and views with antenna areas in the abstract
+     - 0.840 (sign-off, ECO)
+     - 0.00 (flow)
+     - 0.101 (sign-off, fast, ECO)
+     - 0 (1.0)
+     - 0 router, 0 deck
+     - 543,709
+     - r16_release_1_1_repeat.rst

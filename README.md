@@ -20,8 +20,10 @@ written value is in its register (release notes, Release 1.1). Run r15, `make si
 3a6b517 beside the locked limits with an empty build folder, rebuilt the 1.0 database, gave SIGNOFF PASS for it
 (`signoff/antlia_sce.toml`), ran the ECO, and gave SIGNOFF PASS for the ECO's database (`signoff/antlia_sce_eco.toml`),
 both in both modes with the limits compared with the locked ones. Every own check and `make views` passed on the
-ECO's database. `signoff/pending` is empty. The figures below come from the ECO's sign-off in run r15 unless the
-source says otherwise. Releases are named by their commit: release 1.0 is commit 3318476.
+ECO's database. Run r16 repeated it on a new machine at commit 50561d1 with the same verdicts and figures, and its
+views add antenna areas to the abstract's pins. `signoff/pending` is empty. The figures below come from the ECO's
+sign-off in run r15 unless the source says otherwise. Releases are named by their commit: release 1.0 is commit
+3318476.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -61,6 +63,9 @@ Open items and known limits:
   first core reset, because a simulation without delays has a round trip shorter than one `cfg_clk` period.
 * The spike FIFO stands in the middle of the band, and `spk_ready` has 0.99 ns of slack, the least of any port. A new
   layout would fence it at the east end (specification, Floorplan).
+* Some west input pins have no antenna diode inside the block, and the block's own Metal3 on `evt_y[6]` already
+  stands at a ratio of 189 against the kit's 200, so the chip needs a diode on its side of such nets or very little
+  Metal3 (integration notes, Antennas).
 * No SRAM built-in self-test controller and no at-speed test are part of the block. The SRAMs' test pins are tied.
 * The release notes list the remaining known limits.
 
