@@ -16,6 +16,7 @@ cases:
 
 include flow/flow.mk
 include eco/eco.mk
+include grade115/grade.mk
 
 PLACED := $(FLOW_WORK)/results/ihp-sg13g2/antlia_sce/base/3_place.odb
 
@@ -26,7 +27,8 @@ check-floorplan: place
 	ODB=$(PLACED) FLOW_CONFIG=flow/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
 
 ci: FLOW_CORES = 8
-ci: test eco-test place early check-floorplan
+ci: G115_CORES = 8
+ci: test eco-test g115-function place early check-floorplan g115-early
 
 FINAL := $(FLOW_WORK)/results/ihp-sg13g2/antlia_sce/base/6_final.odb
 

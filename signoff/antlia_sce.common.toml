@@ -1,15 +1,7 @@
-include = "signoff/antlia_sce.limits.toml"
+# shared by the 103 MHz macro, its ECO and the 115 MHz grade; each configuration includes its own limits and modes
 
 # a full-size flat block takes several times the default tool time
 patience = 4
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

@@ -1,5 +1,13 @@
-include = "signoff/antlia_sce.common.toml"
+include = ["signoff/antlia_sce.limits.toml", "signoff/antlia_sce.common.toml"]
 design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
 
 [vars]
 results = "build/flow/results/ihp-sg13g2/antlia_sce/base"

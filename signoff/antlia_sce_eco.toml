@@ -1,5 +1,13 @@
-include = "signoff/antlia_sce.common.toml"
+include = ["signoff/antlia_sce.limits.toml", "signoff/antlia_sce.common.toml"]
 design = "$design"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
 
 [vars]
 # -D design=eco/frozen_rtl.json runs the patched bench on the frozen RTL
