@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: [RESULTS=flow results] [SIGNOFF_RUN=sign-off output] [VIEWS=output folder] scripts/views.sh
+# usage: [RESULTS=flow results] [SIGNOFF_RUN=sign-off output] [VIEWS=output folder] [OCV_DERATE=0.05] scripts/views.sh
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -19,6 +19,16 @@ layer_map=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 corners=(slow_1p08V_125C fast_1p32V_m40C)
 declare -A sram_corner=([slow_1p08V_125C]=slow_1p08V_125C [fast_1p32V_m40C]=fast_1p32V_m55C)
 modes=(func shift)
+
+# derated timing models
+# With OCV_DERATE the models carry the derate in their arcs. A clock-to-output arc holds one value, which is the
+# late one at the slow corner for setup and the early one at the fast corner for hold.
+ocv=${OCV_DERATE:-}
+declare -A output_side=([slow_1p08V_125C]=late [fast_1p32V_m40C]=early)
+if [ -n "$ocv" ] && ! [[ $ocv =~ ^0?\.[0-9]*[1-9][0-9]*$ ]]; then
+  echo "views: OCV_DERATE=$ocv is not a fraction such as 0.05"
+  exit 1
+fi
 
 failed=()
 step() {
@@ -85,8 +95,18 @@ for corner in "${corners[@]}"; do
 
   # timing model, one corner a session
   # With several corners loaded, every model would take the slow clock-to-output.
+  derate=()
+  if [ -n "$ocv" ]; then
+    derate=(OCV_DERATE="$ocv" WORK="$log")
+    if [ "${output_side[$corner]}" = early ]; then
+      step "liberty_early_$corner" env ODB="$odb" SPEF="$views/${design}_$corner.spef" LIBERTY="$liberty" \
+        MODEL_SDC="$log/model_$corner.sdc" CORNER="$corner" LIB_OUT="$log/early_$corner.lib" "${derate[@]}" \
+        ONE_SIDE=early openroad -exit -no_init -threads 2 scripts/views_liberty.tcl
+      derate+=(OUTPUT_ARCS="$log/early_$corner.lib")
+    fi
+  fi
   step "liberty_$corner" env ODB="$odb" SPEF="$views/${design}_$corner.spef" LIBERTY="$liberty" \
-    MODEL_SDC="$log/model_$corner.sdc" CORNER="$corner" LIB_OUT="$views/${design}_$corner.lib" \
+    MODEL_SDC="$log/model_$corner.sdc" CORNER="$corner" LIB_OUT="$views/${design}_$corner.lib" "${derate[@]}" \
     openroad -exit -no_init -threads 2 scripts/views_liberty.tcl
 done
 
@@ -96,14 +116,27 @@ step abstract env ODB="$odb" GDS="$results/6_final.gds" LEF="$views/$design.lef"
 step gds env GDS="$views/$design.gds" LEF="$views/$design.lef" LAYER_MAP="$layer_map" "$PYTHON_EXE" scripts/views_gds.py
 for corner in "${corners[@]}"; do
   liberty="$cells/sg13g2_stdcell_$corner.lib $srams/${sram}_${sram_corner[$corner]}.lib"
+  derate=()
+  [ -n "$ocv" ] && derate=(OCV_DERATE="$ocv" OUTPUT_SIDE="${output_side[$corner]}")
   for mode in "${modes[@]}"; do
     step "timing_${mode}_$corner" env NETLIST="$views/$design.v" LIBERTY="$liberty" SPEF="$views/${design}_$corner.spef" \
       SDC="$views/${design}_${mode}_$corner.sdc" MODE="$mode" CORNER="$corner" REPORT="$report" \
-      SIGNOFF_TIMING="$signoff/timing" PORTS="$log/ports_${mode}_$corner.tsv" sta -no_splash -exit scripts/views_timing.tcl
+      SIGNOFF_TIMING="$signoff/timing" PORTS="$log/ports_${mode}_$corner.tsv" "${derate[@]}" \
+      sta -no_splash -exit scripts/views_timing.tcl
+    table=()
+    [ -n "$ocv" ] && table=(MODE="$mode" OCV_TABLE="$log/ocv_${mode}_$corner.tsv")
     step "model_${mode}_$corner" env MODEL="$views/${design}_$corner.lib" CELLS="$cells/sg13g2_stdcell_$corner.lib" \
       NETLIST="$views/$design.v" SDC="$views/${design}_${mode}_$corner.sdc" PORTS="$log/ports_${mode}_$corner.tsv" \
-      WORK="$log" sta -no_splash -exit scripts/views_model.tcl
+      WORK="$log" "${derate[@]}" "${table[@]}" sta -no_splash -exit scripts/views_model.tcl
   done
+
+  # what a clock-to-output arc leaves out, per output and mode
+  if [ -n "$ocv" ]; then
+    printf 'port\tmode\tcheck\tsubtract_ns\n' >"$views/${design}_${corner}_ocv.tsv"
+    for mode in "${modes[@]}"; do
+      cat "$log/ocv_${mode}_$corner.tsv" >>"$views/${design}_${corner}_ocv.tsv" || failed+=("ocv_table_$corner")
+    done
+  fi
 done
 corner=${corners[0]}
 step timing_supply_netlist env NETLIST="$views/$design.pg.v" \

@@ -1,15 +1,21 @@
 # run as: MODEL=antlia_sce_slow_1p08V_125C.lib CELLS=.../sg13g2_stdcell_slow_1p08V_125C.lib NETLIST=antlia_sce.v \
-#   SDC=... PORTS=ports.tsv WORK=... sta -no_splash -exit scripts/views_model.tcl
+#   SDC=... PORTS=ports.tsv WORK=... [OCV_DERATE=0.05 OUTPUT_SIDE=late MODE=func OCV_TABLE=...] \
+#   sta -no_splash -exit scripts/views_model.tcl
 # PORTS is the port timing that scripts/views_timing.tcl wrote from the full netlist with the same constraints.
 
 # settings
 # The model's constraint arcs are single values, taken at the transition that an sg13g2_buf_2 gives at each
 # port. The cfg_clk port drives 128 fF of wire, which the model takes as a lumped pin load behind a ramp at the
-# port, and that moves the cfg_clk arcs by up to 28 ps. Every other port agrees within 16 ps.
+# port, and that moves the cfg_clk arcs by up to 28 ps. Every other port agrees within 16 ps, or 19 ps in a model
+# that carries the derate.
 set tolerance 0.030
 # The reset bounds are max delays that ignore the clock latency, while the model turns each reset into a
 # recovery arc against its clock pin, so the two are different checks.
 set uncompared {rst_n cfg_rst_n}
+# A model written with OCV_DERATE carries the derate. Its input checks are compared with the derated netlist. Its
+# clock-to-output arcs hold one side only (OUTPUT_SIDE), so the outputs are compared with the netlist derated to
+# that side on both, and what the other side loses is written to OCV_TABLE.
+set derated_model [info exists ::env(OCV_DERATE)]
 
 set check_label "views model [file tail $::env(MODEL)] with [file tail $::env(SDC)]"
 source [file join [file dirname [info script]] views_report.tcl]
@@ -61,8 +67,15 @@ judge [expr {![llength $unexpected]}] "constraints read" \
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-# port timing without the derates, which the model does not hold
-unset_timing_derate
+# port timing of the model alone
+# A derated model keeps the constraints' derates on the ports' driving cells, as the netlist has them, and takes
+# none on its own arcs.
+if {$derated_model} {
+  set_timing_derate -early -cell_delay 1.0 [get_cells u_antlia_sce]
+  set_timing_derate -late -cell_delay 1.0 [get_cells u_antlia_sce]
+} else {
+  unset_timing_derate
+}
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -70,9 +83,11 @@ foreach clock [all_clocks] {
   }
 }
 set model {}
+set direction {}
 foreach port [get_ports *] {
   set name [string map {\\ {}} [get_full_name $port]]
   if {$name in $clock_ports} continue
+  dict set direction $name [get_property $port direction]
   foreach side {max min} {
     if {[get_property $port direction] eq "input"} {
       set paths [find_timing_paths -from $port -path_delay $side]
@@ -93,8 +108,14 @@ set beyond {}
 set unmatched {}
 set largest 0.0
 set optimism {}
+set table {}
 while {[gets $channel line] >= 0} {
-  lassign [split $line \t] name side nominal derated
+  set fields [split $line \t]
+  if {[llength $fields] != ($derated_model ? 5 : 4)} {
+    result FAIL "port timing" "unparsed line in [file tail $::env(PORTS)]: $line"
+    finish
+  }
+  lassign $fields name side nominal derated one_side
   set key $name,$side
   if {$name in $uncompared} {
     dict unset model $key
@@ -106,13 +127,18 @@ while {[gets $channel line] >= 0} {
   }
   set figure [dict get $model $key]
   dict unset model $key
-  if {$nominal eq "none" && $figure eq "none"} continue
-  if {$nominal eq "none" || $figure eq "none"} {
-    lappend unmatched "$key (netlist $nominal, model $figure)"
+  set output [expr {[dict get $direction $name] ne "input"}]
+  set reference $nominal
+  if {$derated_model} {
+    set reference [expr {$output ? $one_side : $derated}]
+  }
+  if {$reference eq "none" && $figure eq "none"} continue
+  if {$reference eq "none" || $figure eq "none"} {
+    lappend unmatched "$key (netlist $reference, model $figure)"
     continue
   }
   incr compared
-  set difference [expr {$figure - $nominal}]
+  set difference [expr {$figure - $reference}]
   if {abs($difference) > abs($largest)} {
     set largest $difference
   }
@@ -121,6 +147,14 @@ while {[gets $channel line] >= 0} {
   }
   if {$derated ne "none"} {
     dict lappend optimism $side [list [expr {$figure - $derated}] $name]
+  }
+  if {$derated_model && $output && $side ne [dict get {late max early min} $::env(OUTPUT_SIDE)]} {
+    if {$derated eq "none"} {
+      lappend unmatched "$key (no derated netlist figure)"
+      continue
+    }
+    set check [dict get {max setup min hold} $side]
+    lappend table [join [list $name $::env(MODE) $check [format %.3f [expr {$figure - $derated}]]] \t]
   }
 }
 close $channel
@@ -134,9 +168,16 @@ judge [expr {![llength $unmatched]}] "port checks matched" \
   "$compared checks, [llength $unmatched] unmatched [first $unmatched]"
 judge [expr {![llength $beyond]}] "port slack" \
   [format "largest difference %+.4f ns, %d beyond %.3f ns %s" $largest [llength $beyond] $tolerance [first $beyond]]
+set label [expr {$derated_model ? "model with derates" : "model without derates"}]
 dict for {side values} $optimism {
   lassign [lindex [lsort -real -decreasing -index 0 $values] 0] most name
-  result INFO "model without derates, $side" [format "up to %.3f ns above the derated netlist (%s)" $most $name]
+  result INFO "$label, $side" [format "up to %.3f ns above the derated netlist (%s)" $most $name]
+}
+if {$derated_model} {
+  set channel [open $::env(OCV_TABLE) w]
+  puts -nonewline $channel [join [lmap row $table { string cat $row \n }] {}]
+  close $channel
+  result INFO "outputs, other side" "[llength $table] checks written to [file tail $::env(OCV_TABLE)]"
 }
 
 finish

@@ -1,5 +1,6 @@
 # run as: NETLIST=... LIBERTY="CELLS SRAM" SPEF=... SDC=... MODE=func CORNER=slow_1p08V_125C REPORT=.../report.json \
-#   SIGNOFF_TIMING=.../timing [PORTS=ports.tsv] sta -no_splash -exit scripts/views_timing.tcl
+#   SIGNOFF_TIMING=.../timing [PORTS=ports.tsv [OCV_DERATE=0.05 OUTPUT_SIDE=late]] \
+#   sta -no_splash -exit scripts/views_timing.tcl
 package require json
 
 # settings
@@ -203,11 +204,27 @@ if {[info exists ::env(PORTS)]} {
     return $found
   }
   set derated [port_slacks]
+
+  # A derated model's clock-to-output arc holds one side of the derate, which a fifth column gives on both sides.
+  if {[info exists ::env(OCV_DERATE)]} {
+    set factor [dict get [list late [expr {1.0 + $::env(OCV_DERATE)}] early [expr {1.0 - $::env(OCV_DERATE)}]] \
+      $::env(OUTPUT_SIDE)]
+    foreach kind {cell_delay net_delay} {
+      set_timing_derate -early -$kind $factor
+      set_timing_derate -late -$kind $factor
+    }
+    set one_side [port_slacks]
+  }
+
   unset_timing_derate
   set nominal [port_slacks]
   set channel [open $::env(PORTS) w]
   dict for {key slack} $nominal {
-    puts $channel [join [list {*}[split $key ,] $slack [dict get $derated $key]] \t]
+    set fields [list {*}[split $key ,] $slack [dict get $derated $key]]
+    if {[info exists one_side]} {
+      lappend fields [dict get $one_side $key]
+    }
+    puts $channel [join $fields \t]
   }
   close $channel
   result INFO "port timing" "[dict size $nominal] port checks written to [file tail $::env(PORTS)]"
