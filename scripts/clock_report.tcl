@@ -1,4 +1,6 @@
 # run as: ODB=.../4_cts.odb openroad -exit -no_init scripts/clock_report.tcl
+# CORNER=fast gives the fast corner. MEAN_REFERENCE="clk 2.226 cfg_clk 1.191" judges each clock's mean arrival at
+# its registers, as the port budgets count it, against another macro's.
 
 # settings
 set insertion_limit 2.7
@@ -7,7 +9,9 @@ set skew_limit 0.6
 # the lead takes most of the skew limit.
 set sram_lead_range {0.2 0.5}
 set ocv_derate 0.05
-set corner slow_1p08V_125C
+set corners {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+set corner_name [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set mean_tolerance 0.05
 set sram_clock_pin A_CLK
 set hold_buffer_pattern hold*
 
@@ -46,6 +50,11 @@ if {![file readable $sdc]} {
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
+if {![dict exists $corners $corner_name]} {
+  result FAIL corner "CORNER $corner_name is neither slow nor fast"
+  finish
+}
+lassign [dict get $corners $corner_name] corner sram_corner
 
 set libraries [list [file join $platform lib sg13g2_stdcell_$corner.lib]]
 set macro_masters {}
@@ -55,7 +64,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach master [dict keys $macro_masters] {
-  lappend libraries [file join $platform lib ${master}_$corner.lib]
+  lappend libraries [file join $platform lib ${master}_$sram_corner.lib]
 }
 foreach library $libraries {
   if {![file readable $library]} {
@@ -85,6 +94,23 @@ if {[info exists ::env(SPEF)]} {
   set parasitics "placement estimate"
 }
 result INFO conditions "$corner, propagated clocks, OCV [expr {100 * $ocv_derate}]%, $parasitics"
+
+# mean arrival at the registers
+# The port budgets count from it, and a chip balances its neighbours to it.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set mean [mean_clock_arrival $name]
+  if {[info exists ::env(MEAN_REFERENCE)] && [dict exists $::env(MEAN_REFERENCE) $name]} {
+    set reference [dict get $::env(MEAN_REFERENCE) $name]
+    judge [expr {abs($mean - $reference) <= $mean_tolerance}] "$name mean arrival" [format \
+      "%.3f ns, reference %.3f ns, difference %+.3f ns, limit %.2f" $mean $reference [expr {$mean - $reference}] \
+      $mean_tolerance]
+  } else {
+    result INFO "$name mean arrival" [format "%.3f ns" $mean]
+  }
+}
 
 # clock tree present
 # A register clock pin on the port's own net means that no tree was built, and the figures would be ideal.
@@ -178,8 +204,14 @@ foreach clock [all_clocks] {
     "%.3f ns from %s to %s, limit %.1f" [dict get $all skew] [dict get $all first] [dict get $all last] $skew_limit]
   set lead [expr {[dict get $flops mean] - [dict get $srams mean]}]
   lassign $sram_lead_range lead_low lead_high
-  judge [expr {$lead >= $lead_low && $lead <= $lead_high}] "$name sram lead" [format \
-    "%.3f ns ahead of the flops' mean, range %.2f to %.2f" $lead $lead_low $lead_high]
+  # The planned lead is a slow-corner figure; the fast corner's delays are about half as long.
+  set lead_figure [format "%.3f ns ahead of the flops' mean, range %.2f to %.2f at the slow corner" $lead $lead_low \
+    $lead_high]
+  if {$corner_name eq "slow"} {
+    judge [expr {$lead >= $lead_low && $lead <= $lead_high}] "$name sram lead" $lead_figure
+  } else {
+    result INFO "$name sram lead" $lead_figure
+  }
 }
 
 # hold buffers
