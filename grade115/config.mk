@@ -14,6 +14,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 8696
 # At this period ABC took an output pad for a buffer, which stopped the placement's repair (RSZ-2001).
 export DONT_USE_CELLS += sg13g2_IOPad*
 
+# wire capacitance by corner, as the sign-off extracts it
+# On nominal capacitance the flow read 0.29 ns of setup slack where the sign-off's slow corner missed by 0.086 ns, on
+# a select net of the neuron update with a long buffer tree (run r17).
+export LAYER_PARASITICS_FILE = $(GRADE_ROOT)/parasitics.tcl
+export CORNER_WIRE_CAPACITANCE = slow 1.12 fast 0.88
+
 # floorplan: the outline, SRAM rows and grid of release 1.1, pins from its final database, and the fences
 export FOOTPRINT_TCL = $(GRADE_ROOT)/pins.tcl
 export GRADE_PINS = $(GRADE_ROOT)/pins_release_1_1.txt
@@ -32,13 +38,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GRADE_ROOT)/place_skip_io.tcl
 export POST_GLOBAL_PLACE_TCL = $(GRADE_ROOT)/place.tcl
 
 # clock tree
-# The chip balances its tree to release 1.1's mean arrival at the registers. With the spike FIFO at the east end,
-# the latest register stands farther from the tap, and at release 1.1's balance of 0.08 ns the mean came 35 ps later
-# at the slow corner on the placement estimate. At 0.10 ns it is 8 ps from release 1.1's at the slow corner and 5 ps
-# at the fast corner, both corners measured as the sign-off computes its port budgets.
-export CLOCK_BALANCE_SKEW = 0.10
+# The chip balances its trees to release 1.1's mean arrivals at the registers, given here as the tree stage's
+# placement estimate reads them on release 1.0's tree (run r16), which the sign-off's extraction of release 1.1 puts
+# at 2.226 and 1.191 ns slow, 0.950 and 0.503 ns fast. The configuration clock's root cell is chosen against them.
+export CLK_MEAN_TARGET = 2.135 0.938
+export CFG_CLK_MEAN_TARGET = 1.239 0.534
+export CFG_CLOCK_ROOT_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export POST_CTS_TCL = $(GRADE_ROOT)/cts.tcl
-export CFG_CLOCK_ROOT_CELL = sg13g2_buf_2
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(GRADE_ROOT)/global_route.tcl

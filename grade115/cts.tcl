@@ -1,21 +1,77 @@
 # configuration clock root
-# The tool's tree for cfg_clk reaches the registers about 0.15 ns earlier at the slow corner than release 1.1's did,
-# and the chip balances its configuration clock to release 1.1's mean arrival. A buffer between the port and the
-# tree restores it, ahead of the balancing and repair that read the port budgets from that mean.
-set loads {}
-foreach iterm [[[ord::get_db_block] findNet cfg_clk] getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
+# The chip balances its configuration clock to release 1.1's mean arrival at the registers. The tool's tree for
+# cfg_clk lands 0.05 to 0.15 ns away from it, and differently with each placement, so the cell between the port and
+# the tree's root that comes closest at both corners is chosen by trial: none, or one of the root cells.
+set ::clock_tree_built 1
+source $::env(FUNCTIONAL_SDC)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+
+proc ::mean_error {clock targets} {
+  lassign $targets slow fast
+  set slow_error [expr {[mean_clock_arrival $clock slow] - $slow}]
+  set fast_error [expr {[mean_clock_arrival $clock fast] - $fast}]
+  return [list [expr {max(abs($slow_error), abs($fast_error))}] $slow_error $fast_error]
 }
-insert_buffer -load_pins $loads -buffer_cell $::env(CFG_CLOCK_ROOT_CELL) -buffer_name cfg_clk_root \
-  -net_name cfg_clk_root_net
+
+proc ::insert_root {cell loads x y} {
+  set block [ord::get_db_block]
+  set port_net [$block findNet cfg_clk]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $cell] cfg_clk_root]
+  set root_net [odb::dbNet_create $block cfg_clk_root_net]
+  $root_net setSigType CLOCK
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$root findITerm A] connect $port_net
+  [$root findITerm X] connect $root_net
+  return $root
+}
+
+proc ::remove_root {root loads} {
+  set root_net [[$root findITerm X] getNet]
+  set port_net [[$root findITerm A] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $root_net
+}
+
+# The root cell stands in the pin channel at the core's edge, above the pin.
+set block [ord::get_db_block]
+set loads [lmap iterm [[$block findNet cfg_clk] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set pin_box [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
+set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set y [[$block getCoreArea] yMin]
+set targets $::env(CFG_CLK_MEAN_TARGET)
+set best [list {*}[::mean_error cfg_clk $targets] none]
+foreach cell $::env(CFG_CLOCK_ROOT_CELLS) {
+  set root [::insert_root $cell $loads $x $y]
+  estimate_parasitics -placement
+  set trial [list {*}[::mean_error cfg_clk $targets] $cell]
+  puts [format "cfg_clk root %s: %+.3f ns slow, %+.3f ns fast from release 1.1's mean" $cell {*}[lrange $trial 1 2]]
+  if {[lindex $trial 0] < [lindex $best 0]} {
+    set best $trial
+  }
+  ::remove_root $root $loads
+}
+set cell [lindex $best end]
+if {$cell ne "none"} {
+  ::insert_root $cell $loads $x $y
+}
+puts [format "cfg_clk root: %s, %+.3f ns slow, %+.3f ns fast from release 1.1's mean" $cell {*}[lrange $best 1 2]]
 
 # balance, SRAM lead and repair as in release 1.1
 source $::env(FLOW_SCRIPTS)/clock_tree_repair.tcl
 
 # mean arrivals on the placement estimate
 foreach clock {clk cfg_clk} {
-  puts [format "mean arrival %s: %.3f ns slow, %.3f ns fast" $clock [mean_clock_arrival $clock slow] \
-    [mean_clock_arrival $clock fast]]
+  lassign [::mean_error $clock $::env([string toupper $clock]_MEAN_TARGET)] error slow_error fast_error
+  puts [format "mean arrival %s: %.3f ns slow, %.3f ns fast, %+.3f and %+.3f ns from release 1.1's" $clock \
+    [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast] $slow_error $fast_error]
 }

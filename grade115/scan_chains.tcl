@@ -116,9 +116,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend slices [lrange $registers [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
 }
 # A slice whose registers of a clock other than the port clock hold none that may end their run hands them to the
-# nearest slice that holds one, the western first. (The grade's change to release 1.1's stitching: with the spike
-# FIFO fenced at the east end, a slice edge fell among the register port's registers, and one slice held only
-# registers that drive reg_rdata.)
+# nearest slice that holds one, the western first, and takes back as many registers of the port clock. This is the
+# grade's change to release 1.1's stitching: with the spike FIFO fenced at the east end, a slice edge fell among
+# the register port's registers, and one slice held only registers that drive reg_rdata.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set slice [lindex $slices $chain]
   foreach clock [lsort -unique [lmap entry $slice {lindex $entry 3}]] {
@@ -138,9 +138,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$other eq ""} {
       utl::error FLW 907 "no slice holds a register of $clock that may end a run"
     }
-    set slice [lsearch -all -inline -not -exact -index 3 $slice $clock]
-    lset slices $other [concat [lindex $slices $other] $run]
-    puts "scan: [llength $run] registers of $clock move from slice $chain to slice $other"
+    # as many registers of the port clock, those nearest to this slice, go the other way to keep the chains even
+    set receiving [lsort -integer -index 0 [lindex $slices $other]]
+    set port_registers [lsearch -all -inline -exact -index 3 $receiving $port_clock]
+    set count [llength $run]
+    set returned [expr {$other < $chain ? [lrange $port_registers end-[expr {$count - 1}] end] \
+      : [lrange $port_registers 0 [expr {$count - 1}]]}]
+    foreach entry $returned {
+      set receiving [lsearch -all -inline -not -exact $receiving $entry]
+    }
+    set slice [concat [lsearch -all -inline -not -exact -index 3 $slice $clock] $returned]
+    lset slices $other [concat $receiving $run]
+    puts "scan: $count registers of $clock move from slice $chain to slice $other, and $count of $port_clock back"
   }
   lset slices $chain $slice
 }
