@@ -52,7 +52,8 @@ own-checks:
 
 # RESULTS, SIGNOFF_RUN and VIEWS point the views at another run and folder
 views:
-	RESULTS="$(RESULTS)" SIGNOFF_RUN="$(SIGNOFF_RUN)" VIEWS="$(VIEWS)" OCV_DERATE="$(OCV_DERATE)" scripts/views.sh
+	RESULTS="$(RESULTS)" SIGNOFF_RUN="$(SIGNOFF_RUN)" VIEWS="$(VIEWS)" OCV_DERATE="$(OCV_DERATE)" FUNC_SDC="$(FUNC_SDC)" \
+		scripts/views.sh
 
 # every result from a clean checkout: release 1.0, the ECO of release 1.1 on its database, the 115 MHz grade, and
 # the own checks and views of release 1.1's and the grade's databases; a failure is reported after all parts have run
@@ -85,8 +86,8 @@ release-1-2:
 	$(MAKE) g115-pins || status=1; \
 	signoff run $(G115_CONFIG) --out build/signoff/g115 -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) own-checks FINAL=$(G115_RESULTS)/6_final.odb SIGNOFF_PARASITICS=build/signoff/g115/parasitics || status=1; \
-	$(MAKE) views RESULTS=$(G115_RESULTS) SIGNOFF_RUN=build/signoff/g115 VIEWS=build/views_115 OCV_DERATE=0.05 || \
-		status=1; \
+	$(MAKE) views RESULTS=$(G115_RESULTS) SIGNOFF_RUN=build/signoff/g115 VIEWS=build/views_115 OCV_DERATE=0.05 \
+		FUNC_SDC=constraints/func_115.sdc || status=1; \
 	exit $$status
 
 clean:

@@ -47,4 +47,7 @@ export CFG_CLOCK_ROOT_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_
 export POST_CTS_TCL = $(GRADE_ROOT)/cts.tcl
 
 # routing
+# The hook before global routing buffers far input pins and puts an antenna diode beside every input pin.
 export PRE_GLOBAL_ROUTE_TCL = $(GRADE_ROOT)/global_route.tcl
+export INPUT_BUFFER_DISTANCE = 500
+export INPUT_BUFFER_CELL = sg13g2_buf_4

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# usage: [RESULTS=flow results] [SIGNOFF_RUN=sign-off output] [VIEWS=output folder] [OCV_DERATE=0.05] scripts/views.sh
+# usage: [RESULTS=flow results] [SIGNOFF_RUN=sign-off output] [VIEWS=output folder] [OCV_DERATE=0.05] \
+#   [FUNC_SDC=functional constraints] scripts/views.sh
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -90,7 +91,7 @@ for corner in "${corners[@]}"; do
     [ "$mode" = func ] && model=(MODEL_SDC="$log/model_$corner.sdc")
     step "sdc_${mode}_$corner" env ODB="$odb" SPEF="$views/${design}_$corner.spef" LIBERTY="$liberty" \
       CORNER="$corner" MODE="$mode" REPORT="$report" SDC_OUT="$views/${design}_${mode}_$corner.sdc" \
-      "${model[@]}" openroad -exit -no_init -threads 2 scripts/views_sdc.tcl
+      FUNC_SDC="${FUNC_SDC:-}" "${model[@]}" openroad -exit -no_init -threads 2 scripts/views_sdc.tcl
   done
 
   # timing model, one corner a session

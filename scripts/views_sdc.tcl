@@ -1,5 +1,5 @@
 # run as: ODB=... SPEF=... LIBERTY="CELLS SRAM" CORNER=slow_1p08V_125C MODE=func REPORT=.../report.json \
-#   SDC_OUT=... [MODEL_SDC=...] openroad -exit -no_init scripts/views_sdc.tcl
+#   SDC_OUT=... [MODEL_SDC=...] [FUNC_SDC=constraints/func_115.sdc] openroad -exit -no_init scripts/views_sdc.tcl
 package require json
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -19,8 +19,15 @@ read_spef $spef
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
 cd [file dirname [file dirname [file normalize [info script]]]]
-source constraints/$mode.sdc
+if {$mode eq "func" && [info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+  source $::env(FUNC_SDC)
+} else {
+  source constraints/$mode.sdc
+}
 read_spef $spef
+
+# The functional constraints bound the crossings and resets by the core clock's period.
+set period [format %.3f [get_property [get_clocks clk] period]]
 
 # clock arrivals
 # The committed constraints count each budget from the register nearest the mean clock arrival, and the timer
@@ -73,10 +80,11 @@ set replacements [list \
   @SPIKE@ [budgets clk 4.9 4.9 spk_ready $spike_outputs] \
   @REGISTER@ [budgets cfg_clk 16.0 16.0 $register_inputs $register_outputs] \
   @TEST@ [budgets clk 2.4 2.4 $test_inputs {scan_out[*]}] \
-  @SCAN@ [budgets clk 10.0 10.0 $test_inputs {scan_out[*]}]]
+  @SCAN@ [budgets clk 10.0 10.0 $test_inputs {scan_out[*]}] \
+  @PERIOD@ $period]
 
 set template(func) {# clocks
-create_clock -name clk -period 9.708 [get_ports clk]
+create_clock -name clk -period @PERIOD@ [get_ports clk]
 create_clock -name cfg_clk -period 40.0 [get_ports cfg_clk]
 set_propagated_clock [all_clocks]
 
@@ -126,15 +134,15 @@ set_max_fanout 8 [current_design]
 # Each crossing enters a two-flop synchronizer or is a field held stable until a synchronized handshake samples
 # it, so the clocks need no phase relation. One core period bounds every crossing, which keeps a held field
 # settled well before the second synchronizer stage lets it be sampled.
-set_max_delay 9.708 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_max_delay 9.708 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay @PERIOD@ -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay @PERIOD@ -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # asynchronous resets
 # Assertion has no clock relation and release passes a synchronizer, so the resets get a bound of one core
 # period in place of a clocked budget.
-set_max_delay 9.708 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay @PERIOD@ -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 }
 
@@ -219,7 +227,7 @@ close $channel
 # of both modes.
 if {[info exists ::env(MODEL_SDC)]} {
   set channel [open $model_sdc w]
-  puts $channel "create_clock -name clk -period 9.708 \[get_ports clk\]"
+  puts $channel "create_clock -name clk -period $period \[get_ports clk\]"
   puts $channel "create_clock -name cfg_clk -period 40.0 \[get_ports cfg_clk\]"
   puts $channel "set_propagated_clock \[all_clocks\]"
   foreach port [all_inputs] {
@@ -231,11 +239,11 @@ if {[info exists ::env(MODEL_SDC)]} {
       }
     }
   }
-  puts $channel "set_max_delay 9.708 -ignore_clock_latency -from \[get_clocks clk\] -to \[get_clocks cfg_clk\]"
-  puts $channel "set_max_delay 9.708 -ignore_clock_latency -from \[get_clocks cfg_clk\] -to \[get_clocks clk\]"
+  puts $channel "set_max_delay $period -ignore_clock_latency -from \[get_clocks clk\] -to \[get_clocks cfg_clk\]"
+  puts $channel "set_max_delay $period -ignore_clock_latency -from \[get_clocks cfg_clk\] -to \[get_clocks clk\]"
   puts $channel "set_false_path -hold -from \[get_clocks clk\] -to \[get_clocks cfg_clk\]"
   puts $channel "set_false_path -hold -from \[get_clocks cfg_clk\] -to \[get_clocks clk\]"
-  puts $channel "set_max_delay 9.708 -ignore_clock_latency -from \[get_ports {rst_n cfg_rst_n}\]"
+  puts $channel "set_max_delay $period -ignore_clock_latency -from \[get_ports {rst_n cfg_rst_n}\]"
   puts $channel "set_false_path -hold -from \[get_ports {rst_n cfg_rst_n}\]"
   close $channel
 }
