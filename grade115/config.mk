@@ -51,3 +51,11 @@ export POST_CTS_TCL = $(GRADE_ROOT)/cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(GRADE_ROOT)/global_route.tcl
 export INPUT_BUFFER_DISTANCE = 500
 export INPUT_BUFFER_CELL = sg13g2_buf_4
+
+# After routing, the hook sizes the clock roots against release 1.1's sign-off means on the kit's extraction.
+export POST_DETAIL_ROUTE_TCL = $(GRADE_ROOT)/route.tcl
+export CLK_MEAN_SIGNOFF = 2.226 0.950
+export CFG_CLK_MEAN_SIGNOFF = 1.191 0.503
+export CLOCK_TRIM_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_TRIM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+export CLOCK_TRIM_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -42,12 +42,13 @@ proc ::remove_root {root loads} {
   odb::dbNet_destroy $root_net
 }
 
-# The root cell stands in the pin channel at the core's edge, above the pin.
+# The root cell stands among its loads, so that the port drives the wire up the channel as in release 1.1. At the
+# pin, an sg13g2_buf_2 driving that wire was 0.09 ns slower at the slow corner on the routed tree than on the
+# estimate (run r18).
 set block [ord::get_db_block]
 set loads [lmap iterm [[$block findNet cfg_clk] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-set pin_box [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
-set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set y [[$block getCoreArea] yMin]
+set x [expr {[tcl::mathop::+ {*}[lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]] / [llength $loads]}]
+set y [expr {[tcl::mathop::+ {*}[lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]] / [llength $loads]}]
 set targets $::env(CFG_CLK_MEAN_TARGET)
 set best [list {*}[::mean_error cfg_clk $targets] none]
 foreach cell $::env(CFG_CLOCK_ROOT_CELLS) {
