@@ -83,7 +83,7 @@ release-1-1: finish
 # The grade's slow-corner timing models carry the sign-off's 5% derate.
 release-1-2:
 	status=0; \
-	$(MAKE) g115-pins || status=1; \
+	$(MAKE) g115-pins g115-cases || status=1; \
 	signoff run $(G115_CONFIG) --out build/signoff/g115 -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) own-checks FINAL=$(G115_RESULTS)/6_final.odb SIGNOFF_PARASITICS=build/signoff/g115/parasitics || status=1; \
 	$(MAKE) views RESULTS=$(G115_RESULTS) SIGNOFF_RUN=build/signoff/g115 VIEWS=build/views_115 OCV_DERATE=0.05 \

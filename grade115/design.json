@@ -48,7 +48,7 @@
     ],
     "inc": [],
     "data": [
-      "build/g115/src/tests/cases"
+      "build/eco/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [

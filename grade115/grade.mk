@@ -7,7 +7,7 @@ G115_CORES ?= 6
 G115_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/grade115/config.mk WORK_HOME=$(G115_WORK) \
 	NUM_CORES=$(G115_CORES)
 
-.PHONY: g115-sources g115-test g115-function g115-synth g115-place g115-cts g115-grt g115-route g115-finish g115-early \
+.PHONY: g115-sources g115-cases g115-test g115-function g115-synth g115-place g115-cts g115-grt g115-route g115-finish g115-early \
 	g115-pins g115-signoff
 
 # the frozen sources, release 1.1's patch, then the grade's timing patch where there is one
@@ -21,13 +21,18 @@ g115-sources:
 		patch -s -d build/g115/staging -p1 --no-backup-if-mismatch < grade115/timing.patch; fi
 	rsync -rc --delete build/g115/staging/ $(G115_SOURCES)/
 
-g115-test: g115-sources
+# The locked bench of release 1.1 reads its cases from release 1.1's staged copy, so that copy is staged by its own
+# target, and the grade's cases must equal it.
+g115-cases: g115-sources eco-sources
+	diff -r $(G115_SOURCES)/tests/cases $(ECO_SOURCES)/tests/cases
+
+g115-test: g115-cases
 	python3 $(G115_SOURCES)/model/test_sce_model.py
 	signoff run $(G115_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/g115_function -j $(SIGNOFF_JOBS)
 
 # CI's share: the bench at the grade's period; the function groups repeat release 1.1's while the grade has no
 # timing patch
-g115-function: g115-sources
+g115-function: g115-cases
 	if [ -f grade115/timing.patch ]; then $(MAKE) g115-test; else \
 		signoff run $(G115_CONFIG) --only lock,design,bench --out build/signoff/g115_function -j $(SIGNOFF_JOBS); fi
 
