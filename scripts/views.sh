@@ -25,6 +25,8 @@ modes=(func shift)
 # With OCV_DERATE the models carry the derate in their arcs. A clock-to-output arc holds one value, which is the
 # late one at the slow corner for setup and the early one at the fast corner for hold.
 ocv=${OCV_DERATE:-}
+# An empty setting, as make passes it for release 1.1, means no derate.
+[ -n "$ocv" ] || unset OCV_DERATE
 declare -A output_side=([slow_1p08V_125C]=late [fast_1p32V_m40C]=early)
 if [ -n "$ocv" ] && ! [[ $ocv =~ ^0?\.[0-9]*[1-9][0-9]*$ ]]; then
   echo "views: OCV_DERATE=$ocv is not a fraction such as 0.05"
