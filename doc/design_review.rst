@@ -149,3 +149,52 @@ The change of release 1.1 was worked through the same way, on the interface docu
      - A waiting window end is also held while a write is sampled by the core and until it reaches its register
        (``write_busy`` of the register file). The ECO copies the new enable of the swap into the 1.0 layout.
      - ``meetings`` (fails on the 1.0 RTL, run r13); equivalence and gate-level runs of the ECO's sign-off
+
+Release 1.2
+-----------
+
+The plan for the 115 MHz grade was worked through against the budgets, at limits and mode changes and in ordinary
+operation, on release 1.1 as landed. The SRAM read margin, the 0.17 ns that 1.0's netlist misses by, the register
+port's cycle counts and the IR drop held. The findings below changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``spk_ready`` forms ``step``, which also selects the record and spike counters and the stall register. With
+       only the storage fenced, the counters stay in the middle of the band, 1,200 to 1,700 um from the pins, with
+       3.496 ns of budget at 8.696 ns, and the loop crosses the band twice.
+     - serious
+     - The whole FIFO, counters, their multiplexers and the stall and output registers included, is fenced at the
+       east end beside the spike pins. Only the registered stall and ``stall_ahead`` cross the band.
+     - the grade's timing report on the placed and the signed-off database, which lists every ``spk_ready``
+       endpoint with its slack (runs r17 and r19)
+   * - G2
+     - A new tree can land anywhere under the 2.7 ns cap. A later mean arrival eats hold at the ``evt_`` and ``spk_``
+       registers (minimum delay 0 ns), and an earlier one eats the 3.9 and 4.9 ns budgets. The frozen check does
+       not see it.
+     - serious
+     - The tree keeps the mean within 50 ps of release 1.1's at both corners (balance of 0.10 ns, and a buffer at
+       the ``cfg_clk`` root).
+     - the clock report's mean arrival at both corners against release 1.1's, and the timing models' clock figures
+       in the views (runs r18 and r19)
+   * - G3
+     - The pin placer orders pins by wire length to the placed cells and picks the south layer, so a fenced FIFO
+       moves the east span and the frozen pins and pin order fail.
+     - serious
+     - The 133 signal pins are created as release 1.1's final database holds them, and the fences are placed
+       beside the existing spans.
+     - ``[frozen]`` with ports, pins, pin order and outline from release 1.1's final database (runs r17 and r19)
+   * - G4
+     - Release 1.1's staging folder is rebuilt from its patch by every ECO target, and its bench reads its cases
+       there, so a grade patch applied there breaks release 1.1 or is erased by it.
+     - serious
+     - The grade stages its own folder with its own design description at 8.696 ns and never writes release 1.1's.
+     - one ``make signoff`` builds and signs off release 1.0, release 1.1 and the grade from one clean checkout
+       (run r18)

@@ -3,7 +3,8 @@ Integration notes
 
 ``antlia_sce`` is the spike-count convolution engine of the event-vision processor, delivered as one flat hard macro
 on IHP SG13G2. Its core clock ``clk`` runs at 103 MHz (9.708 ns) and its configuration clock ``cfg_clk`` at 25 MHz,
-asynchronous to it. The chip holds one instance, with the sensor interface abutting its west edge and the next
+asynchronous to it. A second macro of the same function, the 115 MHz grade of release 1.2, drops into the same place
+and is covered at the end of these notes. The chip holds one instance, with the sensor interface abutting its west edge and the next
 layer beyond its east edge, and it feeds ``clk`` from a tree shared with those two neighbours. What is seen at the
 ports and registers is given in the interface document (Interface), and the function in the specification
 (Antlia-SCE specification).
@@ -328,3 +329,63 @@ The six SRAMs (RM_IHPSG13_1P_1024x64_c2_bm_bist) have their BIST inputs (``A_BIS
 ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``) tied low by tie
 cells and ``A_DLY`` tied high. The block has no SRAM built-in self-test controller and no at-speed test, its capture
 clocks come from the pins, and no ATPG patterns were generated. The SRAM read data is captured in scan registers.
+
+The 115 MHz grade
+-----------------
+
+The grade (release 1.2) is a second ``antlia_sce`` with release 1.1's function, closed with ``clk`` at 8.696 ns. It
+drops into the 103 MHz macro's place: the outline, the pin positions, layers and order, the supply straps and the
+mean clock arrivals that the chip's tree is balanced to are those of release 1.1, so a chip built around the 103 MHz
+macro takes the grade by swapping the views and timing the chip at the new period. The port budgets stay in
+nanoseconds and do not scale with the period. ``make signoff`` writes the grade's views into ``build/views_115``
+from the database and sign-off run of run r19.
+
+What differs from the 103 MHz macro's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Difference
+   * - ``antlia_sce.lef``
+     - identical to the 103 MHz macro's but for the antenna areas of the pins; with a diode at every input, the
+       largest ratio of the block's own metal to gate on a pin is 13 (``reg_addr[7]``, Metal2) against 189 in
+       release 1.1
+   * - ``antlia_sce_slow_1p08V_125C.lib``, ``antlia_sce_fast_1p32V_m40C.lib``
+     - arcs of the new netlist at 8.696 ns, with the 5% derate in them
+   * - ``antlia_sce_*.sdc``
+     - ``clk`` at 8.696 ns in ``func``, and the crossings and resets bounded by that period
+   * - ``antlia_sce.gds``, ``antlia_sce.v``, ``antlia_sce.pg.v``, ``antlia_sce_*.spef``
+     - the grade's own layout, netlists and extraction
+
+What the chip must not change:
+
+* The macro's place and orientation, and the chip's wires to the pins, which the grade's pins meet exactly.
+* The chip's clock tree to ``clk`` and ``cfg_clk``, which stays balanced to the means below.
+* The derate of the timing models. The grade's models already carry the sign-off's 5% derate, so the chip must not
+  derate the macro's arcs again (``set_timing_derate`` of 1.0 on the macro instance, or no derate on its cell).
+
+.. list-table:: Mean clock arrival at the registers, sign-off of run r19 against release 1.1 (run r15)
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner, grade / 1.1 (ns)
+     - Fast corner, grade / 1.1 (ns)
+   * - ``clk``
+     - 2.216 / 2.226
+     - 0.945 / 0.950
+   * - ``cfg_clk``
+     - 1.204 / 1.191
+     - 0.493 / 0.503
+
+A clock-to-output arc in a timing model has one value. The grade's slow-corner model holds the late one, for setup,
+and its fast-corner model the early one, for hold, and each views folder lists per output and mode what the other
+side would take away (``antlia_sce_slow_1p08V_125C_ocv.tsv`` and ``antlia_sce_fast_1p32V_m40C_ocv.tsv``). In run r19 that is up to 0.389 ns of hold at the
+slow corner (``scan_out[1]``, 0.320 ns on ``spk_valid``) and up to 0.159 ns of setup at the fast corner. The models'
+clock figures carry the derate too. Taken back to no derate, ``max_clock_tree_path`` of ``clk`` is 2.303 ns at the
+slow corner and 0.983 ns at the fast corner, against 2.304 and 0.989 ns in release 1.1.
+
+Every input pin of the grade has an antenna diode (sg13g2_antennanp) beside it, so the abstract gives each input a
+diffusion area and the chip may put any metal on those nets. Three scan inputs (``scan_in[1]``, ``scan_in[4]`` and
+``scan_in[6]``) also have a buffer beside the pin, because their first registers stand 500 to 1,210 um away.
+

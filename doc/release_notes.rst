@@ -1,6 +1,51 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds a second hard macro, the 115 MHz grade of release 1.1, for a product of the chip family that runs
+the layer at 8.696 ns. It has release 1.1's function cycle for cycle and drops into the 103 MHz macro's place: the
+ports, pin positions, pin order and layers, outline, SRAM places, power grid and the mean clock arrivals that the
+chip balances to are release 1.1's. Release 1.0 and release 1.1 are unchanged and are rebuilt and signed off by the
+same ``make signoff``. The grade has its own sign-off configuration (``signoff/antlia_sce_115.toml``) with the
+specification's limits for it, and ``[frozen]`` from release 1.1's final database holds its ports, pins, pin order and
+outline.
+
+What the grade changes, and why (Antlia-SCE specification, Speed grade at 115 MHz):
+
+* It is implemented again from synthesis at 8.696 ns, on release 1.1's sources staged in a folder of its own. No
+  timing patch was needed, since the placed setup was +0.39 ns at 8.696 ns (runs r17 and r18).
+* The whole spike FIFO is fenced at the east end beside the spike pins, and the event input's first register beside
+  the event pins. The ``spk_ready`` loop no longer crosses the band.
+* The pins are created as release 1.1's final database holds them, not placed again.
+* Each input pin has an antenna diode inside the block, and an input whose first cell is more than 500 um away has a
+  buffer beside its pin.
+* The flow's estimates scale the wire capacitance per corner as the sign-off extracts it. On nominal capacitance
+  the flow read 0.29 ns of setup where the sign-off missed by 0.086 ns (run r17).
+* After routing, the root cells of both clocks are sized against release 1.1's mean arrivals on an extraction made
+  as the sign-off makes it, so the chip's tree needs no change.
+* The scan chains are stitched as in release 1.1, with the register port's run handed to a neighbouring slice
+  where a slice edge falls among its registers.
+
+The hand-off views of the grade carry the 5% derate of the sign-off in their timing models (integration notes, The
+115 MHz grade). The views of release 1.1 are unchanged.
+
+Run r19, ``make signoff`` on a clean checkout of commit 7f2d246, gave SIGNOFF PASS for all three configurations. The
+grade's figures at sign-off: setup +0.483 ns at 8.696 ns (shift +5.999 ns), hold +0.051 ns at the fast corner, mean
+clock arrivals within 13 ps of release 1.1's at both corners, static drop 0.036%, and 54.47 mW over the throughput
+workload (5,471 nJ for the workload, against 5,531 nJ at 103 MHz). Release 1.1's database and figures in the same run
+equal those of runs r15 and r16.
+
+Known limits of release 1.2 are those of release 1.1, with these changes:
+
+* The spike FIFO and ``spk_ready`` limit of release 1.1 is removed by the fence.
+* The input pins have antenna diodes, so the chip's wire on them is not limited by the block's own metal.
+* The grade's timing models carry the derate. A clock-to-output arc has one value, the late one at the slow corner
+  and the early one at the fast corner, so the other side is listed per output in the views
+  (``antlia_sce_CORNER_ocv.tsv``).
+* The grade's scan stitching is a copy of release 1.1's with one change, because the flow's files are frozen.
+
 Release 1.1
 -----------
 

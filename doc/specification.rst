@@ -569,3 +569,76 @@ rebuilds its database. Release 1.1 changes the register file and the event input
 requests) through a patch that ``make`` applies to a copy of the frozen sources. Its layout is an engineering change
 order on the routed 1.0 database, which copies the changed logic into the layout and keeps the ports, pins, outline,
 clock tree and placement of 1.0.
+
+Speed grade at 115 MHz
+----------------------
+
+Release 1.2 adds a second hard macro with the function of release 1.1, closed with ``clk`` at 8.696 ns (115.0 MHz),
+for a product of the chip family that runs the layer faster. The 103 MHz macro stays as it is. The grade is a
+drop-in, so a chip swaps one abstract for the other without moving anything.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 115 MHz grade
+   * - sign-off configuration
+     - ``signoff/antlia_sce_115.toml``, with the limits ``signoff/antlia_sce_115.limits.toml``; top ``antlia_sce``
+   * - clocks
+     - ``clk`` 8.696 ns and ``cfg_clk`` 40 ns in ``func``; both 40 ns in ``shift``
+   * - port budgets
+     - the 103 MHz macro's, in nanoseconds, because the sensor interface and the next layer do not get faster
+   * - throughput
+     - the pass bound in cycles (2,299, FIFO never full), so a full pass of 2,068 cycles takes 17.98 us
+   * - kept from release 1.1
+     - function cycle for cycle, ports, pin positions, order and layers, outline, SRAM places, pin channel, power
+       grid, modes, scan in eight chains, clock gating
+   * - clock
+     - insertion at most 2.7 ns and skew at most 0.6 ns to every flop and SRAM, SRAM lead near 0.35 ns, and the
+       mean arrival at the registers within 50 ps of release 1.1's at the slow and fast corners
+
+The grade is implemented again from synthesis at its own clock. Its sources are the frozen sources with release
+1.1's patch, staged in a folder of their own (``build/g115/src``), and a timing patch may follow only where a placed
+timing report calls for it. Release 1.1's staged copy is never written, because its ECO and sign-off read it. Every
+change keeps the results bit-exact against the reference model and the cycle counts of the pass, the membrane loop,
+the scheduler and the register port.
+
+The SRAM reads bind the period. A_DOUT comes 7.27 to 7.58 ns after A_CLK at the slow corner, so with the SRAM clock
+about 0.35 ns ahead of the registers a read into a flop at the macro pins keeps about 0.6 ns, and any logic or long
+wire before that flop would not close. The read registers of ``sce_sram_1024x64`` take A_DOUT with no logic in
+front, and the placer puts them at the pins.
+
+The floorplan is release 1.1's, with three additions.
+
+* The 133 signal pins are not placed again. The flow creates each pin with the layer and box that release 1.1's
+  final database holds (``grade115/pins_release_1_1.txt``), because the pin placer orders pins by wire length to the
+  placed cells and would move the east span with the FIFO.
+* The whole spike FIFO is fenced at the east end of the band, between membrane banks 1 and 3 and beside the spike
+  pins (y = 458 to 658 um): its storage, serializer, record and spike counters, their multiplexers, the stall
+  register and the output register. ``spk_ready`` forms ``step``, which selects all of them in the same cycle, so
+  only the registered stall, ``stall_ahead`` (a compare of the count registers) and the write records cross the
+  band. The event input's first register is fenced beside the event pins on the west edge. A fence holds a unit's
+  registers and clock gates and every gate whose outputs reach only them or the unit's output ports. It spans the
+  unit's pins with 60 um above and below, keeps 40 um from an SRAM pin edge, and is sized for 50% utilization. The
+  fences guide global placement and are taken down after it, so that clock and repair buffers may stand among the
+  unit's cells.
+* An antenna diode (sg13g2_antennanp) stands beside every input pin, because the chip's wire to an input pin adds to
+  the block's own metal on that net.
+
+The core clock's tree is built as in release 1.1, with its register balance of 0.08 ns. Release 1.1's mean arrivals
+at the registers, as the port budgets count them, are 2.226 ns for ``clk`` and 1.191 ns for ``cfg_clk`` at the slow
+corner and 0.950 ns and 0.503 ns at the fast corner, and the grade keeps each within 50 ps at both corners in two
+steps. At the tree stage a buffer is put between the ``cfg_clk`` pin and the tool's tree, among the tree's first
+cells, in the size that brings the placement estimate closest to release 1.1's. After routing, the database is
+extracted as the sign-off extracts it, and the root cell of each clock and the buffers that it drives take the sizes
+that bring the means closest, because the routed trees moved by up to 0.09 ns from the estimate.
+
+The flow times each corner with the wire capacitance that the sign-off extracts for it (12% above nominal at the slow
+corner, 12% below at the fast corner), so that its repairs judge the corner that the sign-off judges. An input whose
+farthest cell stands more than 500 um from its pin gets a buffer beside the pin, which keeps the timing models'
+lumped pin loads within their tolerance.
+
+The scan chains are stitched as in release 1.1, with one change. A slice of registers whose configuration-clock run
+holds no register that may end it (all of them drive ``reg_rdata``) hands that run to the nearest slice that holds
+one and takes back as many ``clk`` registers, because the fenced FIFO moves the slice edges. The chains stay at 455
+or 456 registers.

@@ -148,6 +148,13 @@ Runs
      - high in 90% of cycles
      - a tile that the search or the clear misses changes the words
 
+The 115 MHz grade runs the same testbench, model and cases as release 1.1, from its own staged copy of the sources
+and with the period of its design description (``+period_ns=8.696``). The locked testbench reads its cases from
+release 1.1's staged copy, so the grade's targets stage that copy first and require the grade's cases to equal it.
+The grade adds no run. Its sign-off runs the bench on the RTL and on the routed netlist, coverage and the mutants,
+with the same outcome as release 1.1 in run r19: every run passes, 2,068 cycles for the fully occupied pass, and
+mutants 9, 12, 18, 95 and 99 survive for the reasons given under Mutants.
+
 Meeting requests
 ----------------
 

@@ -45,6 +45,11 @@ The placed database (placement estimate, ideal clocks, slow corner, ``grade115/t
     spike FIFO: 1430 instances in x 1960.3 to 2435.5 um, y 393.1 to 714.4 um
     event input registers: 34 instances in x 6.2 to 23.0 um, y 676.6 to 805.1 um
 
+The layout picture of the tree stage (``scripts/layout_picture.tcl`` and ``.py`` on ``4_cts.odb``) showed the FIFO as
+one block between membrane banks 1 and 3 at the east end, the event input's registers in a strip at the west edge,
+the convolution array and the register file filling the middle of the band, and the SRAM read registers in rows along
+the macros' pin edges.
+
 The placed setup is within 5% of the period (0.435 ns) and needs no timing patch. The ``spk_ready`` loop, 0.99 ns
 in release 1.1 across the band, now has 0.88 ns at its worst endpoint inside the fence.
 

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one flow run of the full design at 9.708 ns. Timing is at the slow corner with 5% derates and 0.3 ns of
+Each row is one flow run of the full design, at 9.708 ns up to r16 and for the 103 MHz macro, and at 8.696 ns for
+the 115 MHz grade from r17 on. Timing is at the slow corner with 5% derates and 0.3 ns of
 setup uncertainty. A figure marked sign-off comes from ``signoff run`` on that run's database, one marked flow from
 the flow's own final report. Overflow is the global router's total, DRC the detailed router's final count and the
 deck's markers, and area the standard-cell area.
@@ -179,3 +180,34 @@ deck's markers, and area the standard-cell area.
      - 0 router, 0 deck
      - 543,709
      - r16_release_1_1_repeat.rst
+   * - r17
+     - c5d1927, grade, nominal wire capacitance
+     - GDS of the grade, full sign-off (FAIL: setup, record)
+     - -0.086 (sign-off)
+     - -0.414 (sign-off)
+     - 0.028 (sign-off, fast)
+     - 0
+     - 0 router, 0 deck
+     - 540,056
+     - r17_grade_first.rst
+   * - r18
+     - 5e46fff to 7f2d246, grade, scratch runs
+     - GDS of the grade, sign-off slack, clocks, electrical, routing and antenna
+     - 0.483 (sign-off)
+     - 0.00 (sign-off)
+     - 0.051 (sign-off, fast)
+     - 0
+     - 0 router, deck not run
+     - not read
+     - r18_grade_closure.rst
+   * - r19
+     - 7f2d246, clean checkout (releases 1.0, 1.1 and 1.2); release 1.1's views again at fce8598
+     - GDS of 1.0, the ECO and the grade, full sign-off of all three (SIGNOFF PASS), own checks and views of release
+       1.1 and the grade
+     - 0.483 (sign-off, grade); 0.840 (ECO)
+     - 0.00 (sign-off)
+     - 0.051 (sign-off, fast, grade); 0.101 (ECO)
+     - 0 (1.0 and grade)
+     - 0 router, 0 deck
+     - 541,288 (grade)
+     - r19_release_1_2.rst

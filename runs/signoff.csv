@@ -18,6 +18,25 @@ antlia_sce,setup_slack_ns,0.848448
 antlia_sce,synth_cells,29610
 antlia_sce,timed_endpoints,18670
 antlia_sce,wire_length_um,2.39365e+06
+antlia_sce_115,bench_fifo_full_cycles,0
+antlia_sce_115,bench_pass_cycles,2068
+antlia_sce_115,bench_pass_spikes,938
+antlia_sce_115,bench_window_cycles,3082
+antlia_sce_115,bench_workload_end_ns,98708
+antlia_sce_115,bench_workload_start_ns,27123
+antlia_sce_115,cell_area_um2,541288
+antlia_sce_115,core_area_um2,3.71232e+06
+antlia_sce_115,die_area_um2,3.74544e+06
+antlia_sce_115,excepted_endpoints,2484
+antlia_sce_115,exceptions,16
+antlia_sce_115,hold_slack_ns,0.051347
+antlia_sce_115,max_delays_ns,58.404
+antlia_sce_115,period_ns,8.696
+antlia_sce_115,power_mw,54.473
+antlia_sce_115,setup_slack_ns,0.482761
+antlia_sce_115,synth_cells,29619
+antlia_sce_115,timed_endpoints,18670
+antlia_sce_115,wire_length_um,2.43724e+06
 antlia_sce_eco,bench_fifo_full_cycles,0
 antlia_sce_eco,bench_pass_cycles,2068
 antlia_sce_eco,bench_pass_spikes,938

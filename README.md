@@ -3,7 +3,8 @@
 Antlia-SCE is the spike-count convolution engine of an event-vision processor: the first convolution layer behind a
 128x128 event sensor. It counts events per pixel and polarity over a window, convolves each closed window with a
 3x3, stride-2 kernel for eight channels, and integrates the sums into integrate-and-fire neurons whose spikes leave on
-a stream. It is one flat hard macro, `antlia_sce`, on IHP SG13G2 at 103 MHz, with six 1024x64 SRAMs.
+a stream. It is one flat hard macro, `antlia_sce`, on IHP SG13G2 with six 1024x64 SRAMs, built in two speed grades
+with the same function, pins and outline: 103 MHz (release 1.1) and 115 MHz (release 1.2).
 
 ![Routed layout of release 1.1, run r15](doc/antlia_sce_layout.png)
 
@@ -12,7 +13,22 @@ their pins facing the logic band, and the clock trunk climbs from the south pin 
 middle of the band. Events enter on the west edge and spikes leave on the east edge. The TopMetal1 supply straps
 are drawn pale.
 
+![Routed layout of the 115 MHz grade, run r19](doc/antlia_sce_115_layout.png)
+
+The 115 MHz grade of run r19 has the same outline, SRAM rows and pins. Its spike FIFO (red) is fenced at the east
+end beside the spike pins, and its event input's first register at the west edge beside the event pins.
+
 ## Status
+
+Both macros are signed off. Run r19, `make signoff` on a clean checkout of commit 7f2d246 beside the locked limits
+with an empty build folder and pinned thread counts, built release 1.0's flow and the grade's flow side by side (153
+minutes in all) and gave SIGNOFF PASS for `antlia_sce`, `antlia_sce_eco` and `antlia_sce_115`, each in both modes with
+the lock compared. Every own check passed on release 1.1's database and on the grade's. `make views` passed on the
+grade's database, and failed on release 1.1's through a fault of the views script (an empty `OCV_DERATE` taken as
+set), which commit fce8598 corrects; `make views` at that commit on run r19's release 1.1 database then passed, with
+views identical to run r16's but for the dates in the GDS and SPEF headers. `signoff/pending` is empty.
+
+### Release 1.1, the 103 MHz macro
 
 Release 1.1 is signed off. It is release 1.0 with one functional change made as an engineering change order on the
 1.0 layout: a register write that waits on a pass now holds a window end that waits behind the pass until the
@@ -27,23 +43,23 @@ sign-off in run r15 unless the source says otherwise. Releases are named by thei
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, core clock 9.708 ns | WNS >= 0 | +0.840 ns (func), +5.376 ns (shift) | sign-off, r15 |
-| Hold at every corner | >= 0 | +0.101 ns fast, +0.185 ns typical, +0.322 ns slow | sign-off, r15 |
-| Placed setup, before the tree | within 5% of the period (-0.49 ns) | +1.04 ns | placement estimate, r09 (the placement of 1.0) |
-| Clock insertion, every flop and SRAM | <= 2.7 ns | 2.467 ns to flops, 1.999 ns to SRAMs | own clock report, r15 |
-| Clock skew, flops and SRAMs | <= 0.6 ns | 0.524 ns (0.222 ns among flops) | own clock report, r15 |
-| Pass cycles, fully occupied window | <= 2,299 | 2,068 on the RTL and on the routed netlist | sign-off bench and gate-level simulation, r15 |
+| Setup at the slow corner, core clock 9.708 ns | WNS >= 0 | +0.840 ns (func), +5.376 ns (shift) | sign-off, r15 at 3a6b517 |
+| Hold at every corner | >= 0 | +0.101 ns fast, +0.185 ns typical, +0.322 ns slow | sign-off, r15 at 3a6b517 |
+| Placed setup, before the tree | within 5% of the period (-0.49 ns) | +1.04 ns | placement estimate, r09 at 64bcbb4 (the placement of 1.0) |
+| Clock insertion, every flop and SRAM | <= 2.7 ns | 2.467 ns to flops, 1.999 ns to SRAMs | own clock report, r15 at 3a6b517 |
+| Clock skew, flops and SRAMs | <= 0.6 ns | 0.524 ns (0.222 ns among flops) | own clock report, r15 at 3a6b517 |
+| Pass cycles, fully occupied window | <= 2,299 | 2,068 on the RTL and on the routed netlist | sign-off bench and gate-level simulation, r15 at 3a6b517 |
 | Cycles with the FIFO full in the workload | 0 | 0 | the same |
 | Sustained rate, back-to-back full windows | about 3,100 cycles | 3,082 | the same |
-| Size | about 32,000 cells | 24,880 logic cells at synthesis, buffers and ties aside; 33,418 placed cells | sign-off, r15 |
-| Outline | about 1.5:1 at 53% | die 2,446.56 x 1,530.90 um (3,745,439 um2, goal 3,745,452), aspect 1.598, 57.3% after routing | sign-off and floorplan check, r15 |
-| South pin channel | >= 50 um | 80.32 um | floorplan check, r15 |
-| Scan | eight chains within 10% | 455 or 456 registers each, shift simulation passes in all eight | own checks, r15 |
-| Static IR drop | <= 3% per rail | VDD 0.038% (0.455 mV), VSS 0.033% (0.392 mV) | sign-off, r15 |
-| Power at the workload's activity | reported | 49.3 mW at the typical corner, 31.3 mW of it in the SRAMs | sign-off, r15 |
-| DRC | clean | 0 markers, main and extra decks | sign-off, r15 |
-| LVS | clean | 0 opens, 0 shorts, 0 port faults | sign-off, r15 |
-| Antennas | clean | 0 nets | sign-off, r15 |
+| Size | about 32,000 cells | 24,880 logic cells at synthesis, buffers and ties aside; 33,418 placed cells | sign-off, r15 at 3a6b517 |
+| Outline | about 1.5:1 at 53% | die 2,446.56 x 1,530.90 um (3,745,439 um2, goal 3,745,452), aspect 1.598, 57.3% after routing | sign-off and floorplan check, r15 at 3a6b517 |
+| South pin channel | >= 50 um | 80.32 um | floorplan check, r15 at 3a6b517 |
+| Scan | eight chains within 10% | 455 or 456 registers each, shift simulation passes in all eight | own checks, r15 at 3a6b517 |
+| Static IR drop | <= 3% per rail | VDD 0.038% (0.455 mV), VSS 0.033% (0.392 mV) | sign-off, r15 at 3a6b517 |
+| Power at the workload's activity | reported | 49.3 mW at the typical corner, 31.3 mW of it in the SRAMs | sign-off, r15 at 3a6b517 |
+| DRC | clean | 0 markers, main and extra decks | sign-off, r15 at 3a6b517 |
+| LVS | clean | 0 opens, 0 shorts, 0 port faults | sign-off, r15 at 3a6b517 |
+| Antennas | clean | 0 nets | sign-off, r15 at 3a6b517 |
 
 The ECO's own targets, set in its configuration from the size of the patch before the run:
 
@@ -54,19 +70,60 @@ The ECO's own targets, set in its configuration from the size of the patch befor
 | cells resized or moved | 0 | 0, 0 |
 | nets routed again | <= 300 | 276 |
 
+### Release 1.2, the 115 MHz grade
+
+Release 1.2 adds the 115 MHz grade, the function of release 1.1 closed with `clk` at 8.696 ns as a drop-in for the
+103 MHz macro (release notes, Release 1.2). It was implemented again from synthesis and needed no timing patch. Its
+sign-off (`signoff/antlia_sce_115.toml`) holds its ports, pins, pin order and outline to release 1.1's final database
+(`[frozen]`, 4 of 4 items). The figures below come from run r19 at commit 7f2d246.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Setup at the slow corner, core clock 8.696 ns | WNS >= 0 | +0.483 ns (func), +5.999 ns (shift) | sign-off, r19 at 7f2d246 |
+| Hold at every corner | >= 0 | +0.051 ns fast, +0.133 ns typical, +0.260 ns slow | sign-off, r19 at 7f2d246 |
+| Placed setup, before the tree | within 5% of the period (-0.435 ns) | +0.394 ns (SRAM reads) | grade timing report on the placement estimate, r19 at 7f2d246 |
+| SRAM reads into their registers | about 0.55 to 0.65 ns planned | +0.483 to +0.617 ns by macro | grade timing report on the sign-off extraction, r19 at 7f2d246 |
+| `spk_ready`, least endpoint | >= 0 | +0.481 ns (`u_spike_fifo.u_gate_serial`), every endpoint inside the FIFO's fence | the same |
+| Clock insertion, every flop and SRAM | <= 2.7 ns | 2.446 ns to flops, 1.978 ns to SRAMs | own clock report, r19 at 7f2d246 |
+| Clock skew, flops and SRAMs | <= 0.6 ns | 0.533 ns (0.219 ns among flops), SRAM lead 0.376 ns | the same |
+| Mean clock arrival against release 1.1 | within 50 ps at both corners | `clk` 2.216 / 0.945 ns (-10 / -5 ps), `cfg_clk` 1.204 / 0.493 ns (+13 / -10 ps), slow / fast | the same, against 2.226 / 0.950 and 1.191 / 0.503 ns of r15 |
+| Pass cycles, fully occupied window | <= 2,299 | 2,068 (17.98 us) on the RTL and on the routed netlist | sign-off bench and gate-level simulation, r19 at 7f2d246 |
+| Cycles with the FIFO full in the workload | 0 | 0 | the same |
+| Size | about 32,000 cells | 24,880 logic cells at synthesis; 33,479 placed cells | sign-off, r19 at 7f2d246 |
+| Outline, pins | release 1.1's | die 2,446.56 x 1,530.90 um (3,745,439 um2, goal 3,745,452), 57.2% after routing; 133 pins as release 1.1's | sign-off (`[frozen]`), r19 at 7f2d246 |
+| Scan | eight chains within 10% | 455 or 456 registers each, shift simulation passes in all eight | own checks, r19 at 7f2d246 |
+| Static IR drop | <= 3% per rail | VDD 0.036% (0.427 mV), VSS 0.033% (0.399 mV) | sign-off, r19 at 7f2d246 |
+| DRC, LVS, antennas | clean | 0 markers, 0 faults, 0 nets | sign-off, r19 at 7f2d246 |
+
+Power and energy of the throughput workload, at the typical corner and the activity of the `workload` run of the
+testbench (112.1 us at 103 MHz, 100.4 us at 115 MHz for the same cycles):
+
+| Macro | Power | SRAMs | Clock network | Energy of the workload | Source |
+|---|---|---|---|---|---|
+| 103 MHz, release 1.1 | 49.34 mW | 31.29 mW | 9.37 mW | 5,531 nJ over 112.1 us | sign-off, r15 at 3a6b517 (r19 the same) |
+| 115 MHz grade, release 1.2 | 54.47 mW | 34.93 mW | 9.72 mW | 5,471 nJ over 100.4 us | sign-off, r19 at 7f2d246 |
+
 Open items and known limits:
 
-* Five mutants survive (9, 12, 18, 95 and 99). No port behaviour that the specification fixes can show them,
-  as the verification document explains under Mutants. One branch of 182 is not covered, the `test_mode` arm of the
-  reset synchronizer.
+* Five mutants survive (9, 12, 18, 95 and 99) in both macros. No port behaviour that the specification fixes can
+  show them, as the verification document explains under Mutants. One branch of 182 is not covered, the
+  `test_mode` arm of the reset synchronizer.
 * The acknowledge latency of the register port reaches its sixth `cfg_clk` edge only on the first access after the
   first core reset, because a simulation without delays has a round trip shorter than one `cfg_clk` period.
-* The spike FIFO stands in the middle of the band, and `spk_ready` has 0.99 ns of slack, the least of any port. A new
-  layout would fence it at the east end (specification, Floorplan).
-* Some west input pins have no antenna diode inside the block, and the block's own Metal3 on `evt_y[6]` already
-  stands at a ratio of 189 against the kit's 200, so the chip needs a diode on its side of such nets or very little
-  Metal3 (integration notes, Antennas).
-* No SRAM built-in self-test controller and no at-speed test are part of the block. The SRAMs' test pins are tied.
+* In the 103 MHz macro the spike FIFO stands in the middle of the band, and `spk_ready` has 0.99 ns of slack, the
+  least of any port. The grade fences it at the east end (specification, Speed grade at 115 MHz).
+* Some west input pins of the 103 MHz macro have no antenna diode inside the block, and the block's own Metal3 on
+  `evt_y[6]` already stands at a ratio of 189 against the kit's 200, so the chip needs a diode on its side of such
+  nets or very little Metal3 (integration notes, Antennas). The grade has a diode at every input pin.
+* The 103 MHz macro's timing models carry no OCV. The grade's carry the 5% derate, with one value per clock-to-output
+  arc, and list the other side per output (integration notes, The 115 MHz grade).
+* The grade's hold at the fast corner has 0.051 ns of slack, and its clock means lie within 13 ps of release 1.1's
+  because the flow sizes the clock roots after routing on an extraction made as the sign-off makes it. A chip that
+  times with other parasitics than the sign-off's would see other means.
+* The grade's scan stitching and routing repair reuse the frozen flow's hooks, with one copied and changed file
+  (`grade115/scan_chains.tcl`), because the flow's files are frozen with release 1.0.
+* No SRAM built-in self-test controller and no at-speed test are part of either macro. The SRAMs' test pins are
+  tied.
 * The release notes list the remaining known limits.
 
 The run records are in [runs/](runs/runs.rst).
@@ -82,21 +139,24 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's self-test, `signoff run signoff/antlia_sce.toml --only lock,design,bench,coverage,mutants`,
-the same groups of the ECO's configuration on the patched copy, the
-flow through global placement, `signoff run --early` on the placed database and `scripts/check_floorplan.tcl`, which
-holds the placed design and the flow's settings to the floorplan and scan targets. Other targets:
+the same groups of the ECO's configuration on the patched copy, lock, design and bench of the 115 MHz grade at its
+period, the 1.0 flow through global placement, `signoff run --early` on the placed database and
+`scripts/check_floorplan.tcl`, which holds the placed design and the flow's settings to the floorplan and scan
+targets, and the grade's flow through global placement with `signoff run --early` on its placed database. Other targets:
 
 | Target | Does |
 |---|---|
 | `make test` | model self-test, lock, design, bench, coverage and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `place_repair_timing`, `cts`, `route`, `finish` | the flow stages, into `build/flow` |
-| `make signoff` | the 1.0 flow to GDS and its sign-off, the ECO and its sign-off, the project's own checks and the hand-off views of the ECO's database |
+| `make signoff` | the 1.0 flow and the grade's flow side by side, sign-off of 1.0, the ECO and its sign-off, the grade's sign-off, and the project's own checks and hand-off views of release 1.1's and the grade's databases |
 | `make eco-sources` | the patched copy of the frozen sources in `build/eco/src` |
 | `make eco-test` | model self-test, lock, design, bench, coverage and mutants of the patched copy |
 | `make eco` | the ECO on the routed 1.0 database, from the patch to the GDS, into `build/eco/flow` |
 | `make own-checks` | floorplan, clock, clock-gating, scan shift and reset checks on a final database (`FINAL`) |
 | `make views` | the hand-off views of a final database into `build/views`, each read back by an integrator's tools |
+| `make g115-sources`, `g115-test`, `g115-place`, `g115-finish` | the grade's staged sources in `build/g115/src`, its function groups, and its flow into `build/g115/flow` |
+| `make g115-signoff` | the grade's sign-off into `build/signoff/g115` |
 
 ## Contents
 
@@ -104,11 +164,12 @@ holds the placed design and the flow's settings to the floorplan and scan target
 |---|---|
 | `rtl/` | the RTL of release 1.0, one module per file, frozen |
 | `eco/` | the patch of release 1.1 to the frozen sources, its generated layout commands and their generator, and the ECO stage |
+| `grade115/` | the 115 MHz grade's flow settings and hooks, its design description, release 1.1's pin list (written by `grade115/write_pins.tcl`) and its timing report |
 | `tb/`, `tests/` | the self-checking testbench, its case generator and cases, the scan and reset benches |
 | `model/` | the bit-exact reference model, its self-test and the throughput workload |
-| `constraints/` | `func.sdc` and `shift.sdc` |
+| `constraints/` | `func.sdc` and `shift.sdc`, and the grade's `func_115.sdc` |
 | `flow/` | the flow settings and its Tcl hooks by stage |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | the sign-off configurations of 1.0 and of the ECO, the specification's limits and the open items |
+| `signoff/` | the sign-off configurations of 1.0, the ECO and the grade, their shared part, the specification's limits and the open items |
 | `doc/` | the specification, the interface, the design review, verification, integration notes and release notes |
 | `runs/` | the runs table and run records |
