@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/antlia_sce.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test ci model cases early check-floorplan own-checks signoff release-1-1 release-1-2 views clean
+.PHONY: test ci model cases early check-floorplan own-checks signoff release-1-0 release-1-1 release-1-2 release-1-3 views clean
 
 # the README's test command
 test: model
@@ -17,6 +17,7 @@ cases:
 include flow/flow.mk
 include eco/eco.mk
 include grade115/grade.mk
+include compact/compact.mk
 
 PLACED := $(FLOW_WORK)/results/ihp-sg13g2/antlia_sce/base/3_place.odb
 
@@ -28,7 +29,9 @@ check-floorplan: place
 
 ci: FLOW_CORES = 8
 ci: G115_CORES = 8
-ci: test eco-test g115-function place early check-floorplan g115-early
+ci: COMPACT_CORES = 8
+ci: test eco-test g115-function compact-function place early check-floorplan g115-early compact-early \
+	compact-check-floorplan
 
 FINAL := $(FLOW_WORK)/results/ihp-sg13g2/antlia_sce/base/6_final.odb
 
@@ -36,11 +39,15 @@ FINAL := $(FLOW_WORK)/results/ihp-sg13g2/antlia_sce/base/6_final.odb
 # The clock report reads the sign-off run's extraction, which sees 0.06 ns more insertion than the flow's. The chip
 # balances its tree to release 1.1's mean arrivals at the registers (run r15), so every macro is judged against them.
 SIGNOFF_PARASITICS := build/signoff/full/parasitics
+# the floorplan check reads the outline settings of this flow configuration, and the derivative's own settings
+CHECK_FLOW_CONFIG := flow/config.mk
+FLOORPLAN_SETTINGS :=
 MEAN_SLOW := clk 2.226 cfg_clk 1.191
 MEAN_FAST := clk 0.950 cfg_clk 0.503
 own-checks:
 	status=0; \
-	ODB=$(FINAL) STAGE=final openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	ODB=$(FINAL) STAGE=final FLOW_CONFIG=$(CHECK_FLOW_CONFIG) FLOORPLAN_SETTINGS=$(FLOORPLAN_SETTINGS) \
+		openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
 	ODB=$(FINAL) SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef MEAN_REFERENCE="$(MEAN_SLOW)" \
 		openroad -exit -no_init scripts/clock_report.tcl || status=1; \
 	ODB=$(FINAL) SPEF=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef CORNER=fast MEAN_REFERENCE="$(MEAN_FAST)" \
@@ -55,26 +62,41 @@ views:
 	RESULTS="$(RESULTS)" SIGNOFF_RUN="$(SIGNOFF_RUN)" VIEWS="$(VIEWS)" OCV_DERATE="$(OCV_DERATE)" FUNC_SDC="$(FUNC_SDC)" \
 		scripts/views.sh
 
-# every result from a clean checkout: release 1.0, the ECO of release 1.1 on its database, the 115 MHz grade, and
-# the own checks and views of release 1.1's and the grade's databases; a failure is reported after all parts have run
-# The thread counts are pinned, because the flow repeats exactly only at a fixed count. The grade's flow runs beside
-# release 1.0's, with its log in build/g115/flow.log.
+# every result from a clean checkout: release 1.0, the ECO of release 1.1 on its database, the 115 MHz grade, the
+# compact derivative, and the own checks and views of release 1.1's, the grade's and the derivative's databases; a
+# failure is reported after all parts have run
+# The thread counts are pinned, because the flow repeats exactly only at a fixed count: release 1.0's flow at 8 threads
+# and the grade's at 6 side by side, then the derivative's at 6 beside release 1.0's sign-off and the ECO (4). The
+# grade's and the derivative's sign-offs need release 1.1's final database for [frozen], so they start after the ECO,
+# beside release 1.1's sign-off, at 5 jobs each. Side logs: build/g115/flow.log, build/compact/flow.log,
+# build/g115/release.log and build/compact/release.log.
 ECO_FINAL = $(ECO_RESULTS)/6_final.odb
 signoff:
-	mkdir -p build/g115
+	mkdir -p build/g115 build/compact
 	status=0; \
-	$(MAKE) g115-finish G115_CORES=6 >build/g115/flow.log 2>&1 & grade=$$!; \
-	$(MAKE) release-1-1 || status=1; \
-	wait $$grade || { status=1; echo "the grade's flow failed (build/g115/flow.log)"; }; \
-	$(MAKE) release-1-2 || status=1; \
+	( $(MAKE) g115-finish G115_CORES=6 >build/g115/flow.log 2>&1; echo $$? >build/g115/flow.status; \
+	  $(MAKE) compact-finish COMPACT_CORES=6 >build/compact/flow.log 2>&1; echo $$? >build/compact/flow.status ) & \
+	flows=$$!; \
+	$(MAKE) release-1-0 || status=1; \
+	$(MAKE) eco || status=1; \
+	wait $$flows; \
+	for part in g115 compact; do \
+		test "$$(cat build/$$part/flow.status)" = 0 || { status=1; echo "flow failed: build/$$part/flow.log"; }; done; \
+	$(MAKE) release-1-2 SIGNOFF_JOBS=5 >build/g115/release.log 2>&1 & grade=$$!; \
+	$(MAKE) release-1-3 SIGNOFF_JOBS=5 >build/compact/release.log 2>&1 & compact=$$!; \
+	$(MAKE) release-1-1 SIGNOFF_JOBS=5 || status=1; \
+	wait $$grade || { status=1; echo "release 1.2 failed (build/g115/release.log)"; }; \
+	wait $$compact || { status=1; echo "release 1.3 failed (build/compact/release.log)"; }; \
+	tail -n 40 build/g115/release.log build/compact/release.log; \
 	exit $$status
 
+release-1-0: FLOW_CORES = 8
+release-1-0: finish
+	signoff run $(CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) --record
+
 # The ECO's sub-make keeps the default of 4 threads, as in runs r15 and r16.
-release-1-1: FLOW_CORES = 8
-release-1-1: finish
+release-1-1:
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(MAKE) eco && \
 	signoff run $(ECO_CONFIG) --out build/signoff/eco -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) own-checks FINAL=$(ECO_FINAL) SIGNOFF_PARASITICS=build/signoff/eco/parasitics || status=1; \
 	$(MAKE) views RESULTS=$(ECO_RESULTS) SIGNOFF_RUN=build/signoff/eco VIEWS=build/views || status=1; \
@@ -90,5 +112,18 @@ release-1-2:
 		FUNC_SDC=constraints/func_115.sdc || status=1; \
 	exit $$status
 
+# The derivative is judged on its own outline settings and states its own clock arrivals; its timing models carry
+# the 5% derate as the grade's do.
+release-1-3:
+	status=0; \
+	$(MAKE) compact-cases || status=1; \
+	signoff run $(COMPACT_CONFIG) --out build/signoff/compact -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) own-checks FINAL=$(COMPACT_RESULTS)/6_final.odb SIGNOFF_PARASITICS=build/signoff/compact/parasitics \
+		MEAN_SLOW= MEAN_FAST= CHECK_FLOW_CONFIG=compact/config.mk FLOORPLAN_SETTINGS=compact/floorplan_check.tcl \
+		|| status=1; \
+	$(MAKE) views RESULTS=$(COMPACT_RESULTS) SIGNOFF_RUN=build/signoff/compact VIEWS=build/views_compact \
+		OCV_DERATE=0.05 || status=1; \
+	exit $$status
+
 clean:
-	rm -rf build/signoff build/flow build/eco build/g115
+	rm -rf build/signoff build/flow build/eco build/g115 build/compact build/dft

@@ -41,6 +41,17 @@ proc finish {} {
   exit [expr {$::failures ? 1 : 0}]
 }
 
+# A configuration with an outline requirement of its own (the compact derivative's) names a file in
+# FLOORPLAN_SETTINGS that sets the settings above again.
+if {[info exists ::env(FLOORPLAN_SETTINGS)] && $::env(FLOORPLAN_SETTINGS) ne ""} {
+  if {![file readable $::env(FLOORPLAN_SETTINGS)]} {
+    result FAIL settings "$::env(FLOORPLAN_SETTINGS) is unreadable"
+    finish
+  }
+  source $::env(FLOORPLAN_SETTINGS)
+  result INFO settings "$::env(FLOORPLAN_SETTINGS)"
+}
+
 proc matches {name patterns} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
@@ -122,7 +133,7 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set utilization_figure [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f +- %.0f" \
+set utilization_figure [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.1f +- %.1f" \
   $utilization $cell_area $macro_area $core_area $utilization_target $utilization_tolerance]
 
 # The target is the starting utilization. A database after the clock tree and repair (STAGE=final) only reports
@@ -227,7 +238,12 @@ foreach row {north south} {
 if {[dict exists $placed_banks u_count_bank0] && [dict exists $placed_banks u_count_bank1]} {
   set band [expr {[[[dict get $placed_banks u_count_bank0] getBBox] yMin] -
     [[[dict get $placed_banks u_count_bank1] getBBox] yMax]}]
-  result INFO "logic band" [format "%.2f um high" [um $band]]
+  if {[info exists band_height]} {
+    judge [expr {abs([um $band] - $band_height) < 0.01}] "logic band" [format "%.2f um high, planned %.2f" \
+      [um $band] $band_height]
+  } else {
+    result INFO "logic band" [format "%.2f um high" [um $band]]
+  }
 }
 
 # south pin channel

@@ -14,7 +14,8 @@ if [ ! -f "$input" ]; then
   echo "FAIL no such file: $input"
   exit 1
 fi
-work=$root/build/dft/$simulation/$(basename "${input%.*}")
+# one folder for each input file, so that the releases' checks may run side by side
+work=$root/build/dft/$simulation/$(basename "${input%.*}")_$(realpath "$input" | cksum | cut -d" " -f1)
 rm -rf "$work"
 mkdir -p "$work"
 

@@ -1,0 +1,58 @@
+# The compact derivative: staged sources, flow and sign-off in folders of its own, beside release 1.1's and the grade's.
+COMPACT_CONFIG := signoff/antlia_sce_compact.toml
+COMPACT_SOURCES := build/compact/src
+COMPACT_WORK = $(CURDIR)/build/compact/flow
+COMPACT_RESULTS = $(COMPACT_WORK)/results/ihp-sg13g2/antlia_sce/base
+COMPACT_CORES ?= 4
+COMPACT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/compact/config.mk WORK_HOME=$(COMPACT_WORK) \
+	NUM_CORES=$(COMPACT_CORES)
+
+.PHONY: compact-sources compact-cases compact-function compact-synth compact-floorplan compact-place compact-cts \
+	compact-grt compact-route compact-finish compact-early compact-check-floorplan compact-signoff
+
+# the frozen sources, then release 1.1's patch; release 1.1's and the grade's staged copies are never written
+compact-sources:
+	rm -rf build/compact/staging
+	mkdir -p build/compact/staging $(COMPACT_SOURCES)
+	cp -r rtl tb model tests build/compact/staging/
+	patch -s -d build/compact/staging -p1 --no-backup-if-mismatch < eco/release_1_1.patch
+	rsync -rc --delete build/compact/staging/ $(COMPACT_SOURCES)/
+
+# The locked bench of release 1.1 reads its cases from release 1.1's staged copy, and the derivative's must equal them.
+compact-cases: compact-sources eco-sources
+	diff -r $(COMPACT_SOURCES)/tests/cases $(ECO_SOURCES)/tests/cases
+
+# The derivative's RTL is release 1.1's, so its function groups are release 1.1's; CI runs its bench.
+compact-function: compact-cases
+	signoff run $(COMPACT_CONFIG) --only lock,design,bench --out build/signoff/compact_function -j $(SIGNOFF_JOBS)
+
+compact-synth: compact-sources
+	$(COMPACT_FLOW) synth
+
+compact-floorplan: compact-synth
+	$(COMPACT_FLOW) floorplan
+
+compact-place: compact-synth
+	$(COMPACT_FLOW) place
+
+compact-cts: compact-place
+	$(COMPACT_FLOW) cts
+
+compact-grt: compact-cts
+	$(COMPACT_FLOW) $(COMPACT_RESULTS)/5_1_grt.odb
+
+compact-route: compact-cts
+	$(COMPACT_FLOW) route
+
+compact-finish: compact-sources
+	$(COMPACT_FLOW) finish
+
+compact-early: compact-place
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_RESULTS)/3_place.odb --out build/signoff/compact_early -j $(SIGNOFF_JOBS)
+
+compact-check-floorplan: compact-place
+	ODB=$(COMPACT_RESULTS)/3_place.odb FLOW_CONFIG=compact/config.mk FLOORPLAN_SETTINGS=compact/floorplan_check.tcl \
+		openroad -exit -no_init scripts/check_floorplan.tcl
+
+compact-signoff:
+	signoff run $(COMPACT_CONFIG) --out build/signoff/compact -j $(SIGNOFF_JOBS) --record
