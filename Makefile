@@ -123,6 +123,7 @@ release-1-3:
 		|| status=1; \
 	$(MAKE) views RESULTS=$(COMPACT_RESULTS) SIGNOFF_RUN=build/signoff/compact VIEWS=build/views_compact \
 		OCV_DERATE=0.05 || status=1; \
+	$(MAKE) compact-reports || status=1; \
 	exit $$status
 
 clean:

@@ -8,7 +8,8 @@ COMPACT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/compact/
 	NUM_CORES=$(COMPACT_CORES)
 
 .PHONY: compact-sources compact-cases compact-function compact-synth compact-floorplan compact-place compact-cts \
-	compact-grt compact-route compact-finish compact-early compact-check-floorplan compact-signoff
+	compact-grt compact-route compact-finish compact-early compact-check-floorplan compact-signoff \
+	compact-reports
 
 # the frozen sources, then release 1.1's patch; release 1.1's and the grade's staged copies are never written
 compact-sources:
@@ -56,3 +57,18 @@ compact-check-floorplan: compact-place
 
 compact-signoff:
 	signoff run $(COMPACT_CONFIG) --out build/signoff/compact -j $(SIGNOFF_JOBS) --record
+
+# reports for the run record: placed and signed-off timing of the named paths, the ten least hold endpoints at the
+# fast corner, and the layout picture
+COMPACT_SIGNOFF := build/signoff/compact
+compact-reports:
+	mkdir -p build/compact/reports
+	ODB=$(COMPACT_RESULTS)/3_place.odb SDC=compact/ocv.sdc openroad -exit -no_init grade115/timing_report.tcl \
+		>build/compact/reports/timing_placed.txt
+	ODB=$(COMPACT_RESULTS)/6_final.odb SPEF=$(COMPACT_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+		SDC=$(COMPACT_SIGNOFF)/timing/func/slow_1p08V_125C/effective.sdc \
+		openroad -exit -no_init grade115/timing_report.tcl >build/compact/reports/timing_signoff.txt
+	ODB=$(COMPACT_RESULTS)/6_final.odb SPEF=$(COMPACT_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+		SDC=$(COMPACT_SIGNOFF)/timing/func/fast_1p32V_m40C/effective.sdc \
+		openroad -exit -no_init compact/hold_report.tcl >build/compact/reports/hold_signoff.txt
+	scripts/layout_picture.sh $(COMPACT_RESULTS) build/compact/reports/antlia_sce_compact_layout.png

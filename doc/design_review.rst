@@ -198,3 +198,38 @@ port's cycle counts and the IR drop held. The findings below changed the plan.
      - The grade stages its own folder with its own design description at 8.696 ns and never writes release 1.1's.
      - one ``make signoff`` builds and signs off release 1.0, release 1.1 and the grade from one clean checkout
        (run r18)
+
+Release 1.3
+-----------
+
+The plan for the compact derivative was worked through against release 1.1's placed and routed figures and the
+flow's settings. The findings below changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The band has no room at the flow's density of 0.5. Its 110 rows inside the halos give about 1.07 mm2, and
+       release 1.1's cells take 0.494 mm2 placed and 0.544 mm2 routed, so at 0.5 the placed cells would fill 93% of
+       every row, the FIFO's fence takes 0.153 mm2 at its own 0.5, and routability-driven placement is off.
+     - serious
+     - The placement density is a budget of this outline (0.6), placement is routability-driven, and the strips
+       along the six SRAM pin edges are kept sparser (30% of the sites in the first 30 um of rows, fixed fillers).
+     - the trial netlist through global routing in the compact outline, judged on the placer's overflow, the
+       overflow of Metal2 to Metal5, the congestion map along the pin edges and the placed setup (run r20)
+   * - C2
+     - The project's floorplan check holds every database to 53% and an aspect of 1.5 to 1.6. The compact core
+       holds 1.97 mm2 at 72.6% and an aspect of 2.19, so the check would fail the derivative in CI and in the own
+       checks.
+     - serious
+     - The derivative's outline requirement is its own (specification, section "Compact derivative at 103 MHz"),
+       and the check holds the derivative to it through a settings file of its own while releases 1.1 and 1.2 keep
+       theirs.
+     - the floorplan check on the derivative's placed database in CI and on its final database in the own checks,
+       and on release 1.1's and the grade's final databases, in one ``make signoff`` (run r22)

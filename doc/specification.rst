@@ -642,3 +642,90 @@ The scan chains are stitched as in release 1.1, with one change. A slice of regi
 holds no register that may end it (all of them drive ``reg_rdata``) hands that run to the nearest slice that holds
 one and takes back as many ``clk`` registers, because the fenced FIFO moves the slice edges. The chains stay at 455
 or 456 registers.
+
+Compact derivative at 103 MHz
+-----------------------------
+
+Release 1.3 adds a third hard macro with the function of release 1.1 at 103 MHz, for a cost-reduced product of the
+chip family. The chip's layers stand in one row from the sensor interface (west) to the next layer (east), so the
+layer's slot keeps its width and gives up height. Releases 1.0, 1.1 and 1.2 stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact derivative
+   * - sign-off configuration
+     - ``signoff/antlia_sce_compact.toml``, with the limits ``signoff/antlia_sce_compact.limits.toml``; top
+       ``antlia_sce``
+   * - clocks, modes, ports
+     - release 1.1's: ``clk`` 9.708 ns and ``cfg_clk`` 40 ns in ``func``, both 40 ns in ``shift``, with the same port
+       budgets, uncertainty and OCV
+   * - outline
+     - die 2,446.56 x 1,118.88 um (296 rows), 2,737,407 um2, aspect 2.19:1, about 72.6% starting utilization
+   * - kept from release 1.1
+     - function cycle for cycle, ports, pin edges, the pin order along each edge and the pin layers, the south pins'
+       positions and the pin channel, SRAM rows and orientations, the grid's layers and pitch, scan in eight chains,
+       clock gating
+   * - not kept
+     - the west and east pins' positions, the mean clock arrival, the placement
+   * - clock
+     - insertion at most 2.7 ns and skew at most 0.6 ns to every flop and SRAM
+   * - power
+     - at the workload, at most release 1.1's 49.34 mW
+
+Outline
+~~~~~~~
+
+The six SRAMs keep their two rows of three along the north and south core edges. A row needs 2,356.6 um and the pin
+channel 75 um, so the width cannot shrink, and only the band between the rows does. The core is 2,436.96 x 1,111.32
+um (294 rows) and the die 2,446.56 x 1,118.88 um, with release 1.1's margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - band between the SRAM rows
+     - 1,111.32 - 2 x 336.46 = 438.40 um (release 1.1: 850.42 um)
+   * - rows of the band inside the 10 um halos
+     - 110 rows, 415.8 um
+   * - placeable area
+     - 2,436.96 x 415.8 um of band and the two 80.3 um row gaps, about 1.07 mm2
+   * - starting utilization
+     - 72.6% (1.97 mm2 of SRAMs and synthesized cells, without synthesis buffers), aspect 2.19:1
+
+The derivative's outline requirement is its own. The project's floorplan check holds it to 72.6% +- 4.7 points (a
+third of the trial netlist's standard-cell area, as for release 1.1), an aspect of 2.18 to 2.20 and a band of 438.40
+um through the settings in ``compact/floorplan_check.tcl``, and still holds releases 1.1 and 1.2 to 53% +- 4 and 1.5
+to 1.6.
+
+Release 1.1's standard cells take 0.494 mm2 placed and 0.544 mm2 routed, 46% and 51% of the placeable area. At
+release 1.1's placement density of 0.5 they would fill 93% of the rows, so the derivative places at a density of 0.6,
+above the band's routed utilization, with routability-driven placement.
+
+Pins and fences
+~~~~~~~~~~~~~~~
+
+The south pins keep release 1.1's positions, because the south SRAM row and the channel stand where they stood. The
+band's middle line lies 206 um lower than release 1.1's, so each side edge's pins move as one group, spacing and
+order kept, until the group's middle meets the band's middle line, in whole rows so that every pin stays on its
+track. The event pins move down by 253.26 um to y = 416.5 to 702.3 um. The spike pins already stand on the middle
+line and keep y = 458.1 to 658.2 um.
+
+The spike FIFO's fence and the event input's fence, the antenna diodes at the input pins, the input buffers at far
+pins and the wire capacitance by corner are the grade's (section "Speed grade at 115 MHz"). The FIFO's fence spans
+the spike pins with 60 um above and below and is 478 um wide at 50% utilization.
+
+Along each SRAM's pin edge, the first 30 um of rows past the halo keep at most 30% of their sites for cells. Fixed
+filler cells take the rest, in blocks of 28 um in every 40 um, staggered from row to row, so that the wires into the
+data, mask and address pins do not meet a full strip of cells. A placement blockage with a maximum density would
+express the same, but the global placer adds every blockage's area to each fence region's fixed area and then reads
+the FIFO's fence as 200% full.
+
+Clock
+~~~~~
+
+The trees are built as in release 1.1, with its register balance of 0.08 ns and an SRAM lead of 0.35 ns. The
+derivative goes into another chip, so its mean arrivals at the registers are measured and stated in the integration
+notes rather than matched to release 1.1's.

@@ -13,12 +13,14 @@ SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64
 
 # patched copy of the frozen sources
 # Files are replaced only where their content changed, so that synthesis reruns only for a new patch.
+# The grade's and the derivative's sign-offs stage it side by side, so each staging has a folder of its own.
 eco-sources:
-	rm -rf build/eco/staging
-	mkdir -p build/eco/staging $(ECO_SOURCES)
-	cp -r rtl tb model tests build/eco/staging/
-	patch -s -d build/eco/staging -p1 --no-backup-if-mismatch < eco/release_1_1.patch
-	rsync -rc --delete build/eco/staging/ $(ECO_SOURCES)/
+	mkdir -p build/eco $(ECO_SOURCES)
+	staging=$$(mktemp -d build/eco/staging.XXXXXX); \
+	cp -r rtl tb model tests $$staging/ && \
+	patch -s -d $$staging -p1 --no-backup-if-mismatch < eco/release_1_1.patch && \
+	rsync -rc --delete $$staging/ $(ECO_SOURCES)/; \
+	status=$$?; rm -rf $$staging; exit $$status
 
 eco-test: eco-sources
 	python3 $(ECO_SOURCES)/model/test_sce_model.py
