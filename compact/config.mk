@@ -49,6 +49,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMPACT_ROOT)/place_skip_io.tcl
 export POST_GLOBAL_PLACE_TCL = $(GRADE_SCRIPTS)/place.tcl
 
 # routing: input buffers and an antenna diode at every input pin, as in the grade
-export PRE_GLOBAL_ROUTE_TCL = $(GRADE_SCRIPTS)/global_route.tcl
+# The derivative's hook adds a tighter slew limit at the SRAM inputs for the repairs after global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(COMPACT_ROOT)/global_route.tcl
+export SRAM_INPUT_SLEW = 0.45
 export INPUT_BUFFER_DISTANCE = 500
 export INPUT_BUFFER_CELL = sg13g2_buf_4
