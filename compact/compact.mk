@@ -65,8 +65,7 @@ compact-reports:
 	mkdir -p build/compact/reports
 	ODB=$(COMPACT_RESULTS)/3_place.odb SDC=compact/ocv.sdc openroad -exit -no_init grade115/timing_report.tcl \
 		>build/compact/reports/timing_placed.txt
-	ODB=$(COMPACT_RESULTS)/6_final.odb SPEF=$(COMPACT_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-		SDC=$(COMPACT_SIGNOFF)/timing/func/slow_1p08V_125C/effective.sdc \
+	ODB=$(COMPACT_RESULTS)/6_final.odb SPEF=$(COMPACT_SIGNOFF)/parasitics/slow_1p08V_125C.spef SDC=compact/ocv.sdc \
 		openroad -exit -no_init grade115/timing_report.tcl >build/compact/reports/timing_signoff.txt
 	ODB=$(COMPACT_RESULTS)/6_final.odb SPEF=$(COMPACT_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
 		SDC=$(COMPACT_SIGNOFF)/timing/func/fast_1p32V_m40C/effective.sdc \

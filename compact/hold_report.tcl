@@ -1,9 +1,14 @@
 # run as: ODB=... SPEF=.../fast_1p32V_m40C.spef SDC=.../effective.sdc openroad -exit -no_init compact/hold_report.tcl
-# The ten least hold endpoints at the fast corner on the sign-off's extraction and effective constraints, each with
-# what launches and captures it; the three least paths follow in full.
+# The ten least hold endpoints at the fast corner (CORNER=slow for the slow one) on the sign-off's extraction and
+# effective constraints, each with what launches and captures it; the three least paths follow in full.
+# SRAM_ONLY=1 restricts the list to SRAM inputs.
 set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
-read_liberty [file join $platform lib sg13g2_stdcell_fast_1p32V_m40C.lib]
-read_liberty [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram lib RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "fast"}]
+set libraries {fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C}
+  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C}}
+lassign [dict get $libraries $corner] cells sram
+read_liberty [file join $platform lib $cells.lib]
+read_liberty [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram lib $sram.lib]
 foreach name {ODB SPEF SDC} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     puts "FAIL $name is unset or unreadable"
@@ -13,7 +18,7 @@ foreach name {ODB SPEF SDC} {
 read_db $::env(ODB)
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
-puts "parasitics: $::env(SPEF)"
+puts "corner: $corner, parasitics: $::env(SPEF)"
 puts "constraints: $::env(SDC)"
 
 proc kind {pin} {
@@ -30,7 +35,11 @@ proc kind {pin} {
 
 # the ten least endpoints over every path group
 set paths {}
-foreach path [find_timing_paths -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+set through {}
+if {[info exists ::env(SRAM_ONLY)] && $::env(SRAM_ONLY)} {
+  set through [list -to [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"]]
+}
+foreach path [find_timing_paths -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack {*}$through] {
   lappend paths [list [get_property $path slack] $path]
 }
 set paths [lmap entry [lrange [lsort -real -index 0 $paths] 0 9] {lindex $entry 1}]
@@ -48,4 +57,6 @@ foreach path $paths {
     [get_name [get_property $path startpoint_clock]] $capture_name [get_full_name $start] [kind $start] \
     [get_full_name $end] [kind $end]]
 }
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
+foreach path [lrange $paths 0 2] {
+  report_checks -path_delay min -to [get_property $path endpoint] -format full_clock_expanded -fields {fanout cap slew}
+}

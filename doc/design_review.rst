@@ -232,4 +232,4 @@ flow's settings. The findings below changed the plan.
        and the check holds the derivative to it through a settings file of its own while releases 1.1 and 1.2 keep
        theirs.
      - the floorplan check on the derivative's placed database in CI and on its final database in the own checks,
-       and on release 1.1's and the grade's final databases, in one ``make signoff`` (run r22)
+       and on release 1.1's and the grade's final databases, in one ``make signoff`` (run r21)

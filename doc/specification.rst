@@ -718,7 +718,7 @@ pins and the wire capacitance by corner are the grade's (section "Speed grade at
 the spike pins with 60 um above and below and is 478 um wide at 50% utilization.
 
 Along each SRAM's pin edge, the first 30 um of rows past the halo keep at most 30% of their sites for cells. Fixed
-filler cells take the rest, in blocks of 28 um in every 40 um, staggered from row to row, so that the wires into the
+filler cells take the rest, in blocks of 28.3 um in every 40.3 um, staggered from row to row, so that the wires into the
 data, mask and address pins do not meet a full strip of cells. A placement blockage with a maximum density would
 express the same, but the global placer adds every blockage's area to each fence region's fixed area and then reads
 the FIFO's fence as 200% full.

@@ -155,6 +155,10 @@ The grade adds no run. Its sign-off runs the bench on the RTL and on the routed 
 with the same outcome as release 1.1 in run r19: every run passes, 2,068 cycles for the fully occupied pass, and
 mutants 9, 12, 18, 95 and 99 survive for the reasons given under Mutants.
 
+The compact derivative of release 1.3 runs the same testbench, model and cases at 9.708 ns from its own staged copy
+(``build/compact/src``), whose cases must equal release 1.1's in the same way. It adds no run either, and its
+sign-off runs the bench on the RTL and on the routed netlist, coverage and the mutants (run r21).
+
 Meeting requests
 ----------------
 
