@@ -54,3 +54,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(COMPACT_ROOT)/global_route.tcl
 export SRAM_INPUT_SLEW = 0.45
 export INPUT_BUFFER_DISTANCE = 500
 export INPUT_BUFFER_CELL = sg13g2_buf_4
+
+# After routing, setup is checked on an extraction made as the sign-off makes it (kit rules, kit cut resistances,
+# corner capacitance, 5% derate), and the gates on paths with less than this slack are sized up.
+export POST_DETAIL_ROUTE_TCL = $(COMPACT_ROOT)/route.tcl
+export SETUP_ECO_MARGIN = 0.1
+export SETUP_ECO_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SETUP_ECO_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
