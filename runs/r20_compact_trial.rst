@@ -3,7 +3,8 @@ r20: first layout of the compact derivative
 
 r20 is the derivative's trial netlist taken through the compact outline, first to global routing at 8 threads (c1),
 then again from synthesis at the 6 threads that ``make signoff`` pins, through detailed routing and a sign-off run
-(c2), and then from the clock tree stage with one change (c3). The derivative's flow settings are those of commit
+(c2), then from the clock tree stage with one change (c3), and last a setup ECO on a copy of c3's routed
+database (c5). The derivative's flow settings are those of commit
 f64fb03, c3's of b39da15. The c1 and c2 databases agree stage by stage through global routing (the same usage on
 every layer), so placement does not depend on the thread count.
 
@@ -130,4 +131,24 @@ from ``u_binning.slot_mask[0]`` and ``[3]`` (0.022 to 0.066 ns) and the membrane
 ``u_neuron.g_channel[7].level_a[6]`` (0.077 and 0.082 ns). On the worst, the SRAM clock arrives 0.05 ns before the
 register's at the fast corner, the data path is 0.32 ns, and the SRAM's fast hold time on A_BM is 0.35 ns.
 
-Not run on c1 to c3: the own checks and the views, which run in ``make signoff`` (run r21).
+Sign-off of c3 and the setup ECO (c5)
+-------------------------------------
+
+c3 routed clean and its sign-off passed the electrical check (every SRAM input within its slew limit) and failed on
+setup: -0.159 ns from ``spk_ready`` to the GATE pin of the spike FIFO's word clock gate (``u_spike_fifo.u_gate_word``).
+The path was clean before detailed routing. The antenna diodes that the repair after detailed routing adds raised
+the fanout of one placement buffer on that path to 9, over the Liberty limit of 8, and the repair split it with an
+sg13g2_buf_1 (``fanout13188``), which added the delay. The flow's own repair after detailed routing judges setup on
+the global-route estimate, not on the extraction that the sign-off reads.
+
+From commit 1e5ddc6 the derivative's hook after detailed routing (``compact/route.tcl``, ``compact/setup_eco.tcl``)
+runs the flow's repair and then extracts the routed database with the grade's extraction rules, scales the wire
+capacitance at the slow corner as the sign-off does, applies the 5% derate, and gives each gate and buffer on a path
+with less than 0.1 ns of setup the next larger drive; it legalizes the resized cells and routes their nets again. On
+c3's database (test c5) it resized 9 cells: its own slow-corner setup went from -0.188 to +0.647 ns, the fast-corner
+hold stayed at +0.018 ns, and no pin broke a slew limit. c5 was a test of the hook on a copy of c3's database and
+was not signed off; the first database built with the hook through the whole flow is run r21's.
+
+Not run on c1 to c5: the own checks on c3 and c5, and the views of c3 and c5; c2's own checks and views ran by hand
+and passed (clock insertion at most 2.483 ns, skew 0.550 ns, SRAM lead 0.346 ns slow and 0.146 ns fast). The full
+run is r21.

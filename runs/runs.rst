@@ -1,9 +1,9 @@
 Runs
 ====
 
-Each row is one flow run of the full design, at 9.708 ns up to r16 and for the 103 MHz macro, and at 8.696 ns for
-the 115 MHz grade from r17 on. Timing is at the slow corner with 5% derates and 0.3 ns of
-setup uncertainty. A figure marked sign-off comes from ``signoff run`` on that run's database, one marked flow from
+Each row is one flow run of the full design, at 9.708 ns up to r16 and for the 103 MHz macro, at 8.696 ns for the
+115 MHz grade from r17 on, and at 9.708 ns in the compact outline for the derivative from r20 on. Timing is at the
+slow corner with 5% derates and 0.3 ns of setup uncertainty. A figure marked sign-off comes from ``signoff run`` on that run's database, one marked flow from
 the flow's own final report. Overflow is the global router's total, DRC the detailed router's final count and the
 deck's markers, and area the standard-cell area.
 
@@ -211,3 +211,14 @@ deck's markers, and area the standard-cell area.
      - 0 router, 0 deck
      - 541,288 (grade)
      - r19_release_1_2.rst
+   * - r20
+     - f64fb03, b39da15, 1e5ddc6
+     - GDS and sign-off of the derivative: c2 failed electrical (one SRAM-input slew), c3 failed setup; c5 tested
+       the setup ECO on c3
+     - +0.314 (sign-off, c2); -0.159 (sign-off, c3); +0.647 (ECO's own timing, c5)
+     - 0.00 (sign-off, c2)
+     - +0.022 (sign-off, fast, c2)
+     - 0 (c1, c2, c3)
+     - 0 router, 0 deck (c2, c3)
+     - 538,670 (c2)
+     - r20_compact_trial.rst

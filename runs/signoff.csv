@@ -37,6 +37,25 @@ antlia_sce_115,setup_slack_ns,0.482761
 antlia_sce_115,synth_cells,29619
 antlia_sce_115,timed_endpoints,18670
 antlia_sce_115,wire_length_um,2.43724e+06
+antlia_sce_compact,bench_fifo_full_cycles,0
+antlia_sce_compact,bench_pass_cycles,2068
+antlia_sce_compact,bench_pass_spikes,938
+antlia_sce_compact,bench_window_cycles,3082
+antlia_sce_compact,bench_workload_end_ns,110176
+antlia_sce_compact,bench_workload_start_ns,30260
+antlia_sce_compact,cell_area_um2,538801
+antlia_sce_compact,core_area_um2,2.70824e+06
+antlia_sce_compact,die_area_um2,2.73741e+06
+antlia_sce_compact,excepted_endpoints,2484
+antlia_sce_compact,exceptions,16
+antlia_sce_compact,hold_slack_ns,0.01845
+antlia_sce_compact,max_delays_ns,49.708
+antlia_sce_compact,period_ns,9.708
+antlia_sce_compact,power_mw,48.4167
+antlia_sce_compact,setup_slack_ns,0.970062
+antlia_sce_compact,synth_cells,29619
+antlia_sce_compact,timed_endpoints,18670
+antlia_sce_compact,wire_length_um,2.14744e+06
 antlia_sce_eco,bench_fifo_full_cycles,0
 antlia_sce_eco,bench_pass_cycles,2068
 antlia_sce_eco,bench_pass_spikes,938
