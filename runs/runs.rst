@@ -222,3 +222,14 @@ deck's markers, and area the standard-cell area.
      - 0 router, 0 deck (c2, c3)
      - 538,670 (c2)
      - r20_compact_trial.rst
+   * - r21
+     - 1e5ddc6
+     - release run: GDS and SIGNOFF PASS of all four configurations, own checks and views of 1.1, the grade and the
+       derivative
+     - +0.970 (sign-off, derivative)
+     - 0.00 (sign-off, derivative)
+     - +0.0185 (sign-off, fast, derivative)
+     - 0
+     - 0 router, 0 deck
+     - 538,801 (derivative)
+     - r21_release_1_3.rst
