@@ -3,8 +3,9 @@
 Antlia-SCE is the spike-count convolution engine of an event-vision processor: the first convolution layer behind a
 128x128 event sensor. It counts events per pixel and polarity over a window, convolves each closed window with a
 3x3, stride-2 kernel for eight channels, and integrates the sums into integrate-and-fire neurons whose spikes leave on
-a stream. It is one flat hard macro, `antlia_sce`, on IHP SG13G2 with six 1024x64 SRAMs, built in two speed grades
-with the same function, pins and outline: 103 MHz (release 1.1) and 115 MHz (release 1.2).
+a stream. It is one flat hard macro, `antlia_sce`, on IHP SG13G2 with six 1024x64 SRAMs, built as three hard macros
+with the same function: 103 MHz (release 1.1), the 115 MHz grade with release 1.1's pins and outline (release 1.2),
+and the compact derivative at 103 MHz in a lower outline (release 1.3).
 
 ![Routed layout of release 1.1, run r15](doc/antlia_sce_layout.png)
 
@@ -18,9 +19,20 @@ are drawn pale.
 The 115 MHz grade of run r19 has the same outline, SRAM rows and pins. Its spike FIFO (red) is fenced at the east
 end beside the spike pins, and its event input's first register at the west edge beside the event pins.
 
+![Routed layout of the compact derivative, run r21](doc/antlia_sce_compact_layout.png)
+
+The compact derivative of run r21 keeps the width, the SRAM rows and the south pins, and gives up 412 um of height:
+its band between the SRAM rows is 438 um high against 850 um.
+
 ## Status
 
-Both macros are signed off. Run r19, `make signoff` on a clean checkout of commit 7f2d246 beside the locked limits
+All three macros are signed off. Run r21, `make signoff` on a fresh clone of commit 1e5ddc6 beside the locked limits
+with an empty build folder and pinned thread counts (105 minutes), gave SIGNOFF PASS for `antlia_sce`,
+`antlia_sce_eco`, `antlia_sce_115` and `antlia_sce_compact`, each in both modes with the lock compared, and every own
+check and `make views` passed on release 1.1's, the grade's and the derivative's databases (runs/r21_release_1_3.rst).
+`signoff/pending` is empty. Release 1.1's and the grade's figures in r21 equal those below from r15 and r19.
+
+Before r21, run r19, `make signoff` on a clean checkout of commit 7f2d246 beside the locked limits
 with an empty build folder and pinned thread counts, built release 1.0's flow and the grade's flow side by side (153
 minutes in all) and gave SIGNOFF PASS for `antlia_sce`, `antlia_sce_eco` and `antlia_sce_115`, each in both modes with
 the lock compared. Every own check passed on release 1.1's database and on the grade's. `make views` passed on the
@@ -70,6 +82,35 @@ The ECO's own targets, set in its configuration from the size of the patch befor
 | cells resized or moved | 0 | 0, 0 |
 | nets routed again | <= 300 | 276 |
 
+### Release 1.3, the compact derivative at 103 MHz
+
+Release 1.3 adds the compact derivative, release 1.1's function at 9.708 ns in a die of 2,446.56 x 1,118.88 um for a
+cost-reduced chip (specification, Compact derivative at 103 MHz; release notes, Release 1.3). It was implemented again
+from synthesis. Its sign-off (`signoff/antlia_sce_compact.toml`) holds its ports and pin order to release 1.1's final
+database (`[frozen]`). The figures below come from run r21 at commit 1e5ddc6.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Setup at the slow corner, core clock 9.708 ns | WNS >= 0 | +0.970 ns (func), +4.749 ns (shift) | sign-off, r21 at 1e5ddc6 |
+| Hold at every corner | >= 0 | +0.0185 ns fast, +0.077 ns typical, +0.175 ns slow | sign-off, r21 at 1e5ddc6 |
+| Ten least hold endpoints | named with cause | all SRAM inputs (count banks' A_BM from `u_binning.slot_mask[0]`/`[3]`, membrane A_DIN[62]), 0.018 to 0.088 ns fast | `compact/hold_report.tcl` on the sign-off's extraction, r21 at 1e5ddc6 |
+| Placed setup, before the tree | within 5% of the period (-0.485 ns) | +1.396 ns (SRAM reads +1.400 ns) | grade timing report on the placement estimate, r21 at 1e5ddc6 |
+| SRAM reads, `spk_ready`, stall | named | reads +1.530 to +1.627 ns, `spk_ready` least +0.941 ns (`u_spike_fifo.u_gate_word`), stall +2.930 ns | grade timing report on the sign-off's slow extraction with the 5% derate, r21 at 1e5ddc6 |
+| Placer overflow, global route | below target; none on Metal2 to Metal5 | 0.099 at a target of 0.1 (r20 c1); 0 on every layer, Metal2 46.0%, Metal3 52.9% | flow logs, r20 at f64fb03 and r21 at 1e5ddc6 |
+| Clock insertion, every flop and SRAM | <= 2.7 ns | 2.480 ns to flops, 2.047 ns to SRAMs | own clock report, r21 at 1e5ddc6 |
+| Clock skew, flops and SRAMs | <= 0.6 ns | 0.536 ns (0.206 ns among flops), SRAM lead 0.342 ns slow, 0.145 ns fast | the same |
+| Mean clock arrival | stated | `clk` 2.242 / 0.955 ns, `cfg_clk` 0.906 / 0.388 ns, slow / fast | the same |
+| Pass cycles, FIFO full, sustained rate | <= 2,299; 0; about 3,100 | 2,068; 0; 3,082 on the RTL and the routed netlist | sign-off bench and gate-level simulation, r21 at 1e5ddc6 |
+| Die area | <= 2,737,420 um2 | 2,446.56 x 1,118.88 um, 2,737,407 um2 (release 1.1: 3,745,439); 78.4% after routing | sign-off, r21 at 1e5ddc6 |
+| Outline | 72.6% +- 4.7 placed, aspect 2.18 to 2.20, band 438.40 um | 76.63% placed (r20 c1), 78.37% routed (r21), aspect 2.187, band 438.40 um | floorplan check, r20 at f64fb03 on the placed database, r21 at 1e5ddc6 on the routed one |
+| Size | about 32,000 cells | 24,880 logic cells at synthesis; 33,366 placed cells, 538,801 um2 | sign-off, r21 at 1e5ddc6 |
+| Scan | eight chains within 10% | 455 or 456 registers each, shift simulation passes in all eight | own checks, r21 at 1e5ddc6 |
+| Static IR drop | <= 3% per rail | 0.035% (0.415 mV) | sign-off, r21 at 1e5ddc6 |
+| DRC, LVS, antennas | clean | 0 markers, 0 faults, 0 nets | sign-off, r21 at 1e5ddc6 |
+
+Closed: every target above. Open: nothing of the derivative's in `signoff/pending`; its known limits are listed
+below.
+
 ### Release 1.2, the 115 MHz grade
 
 Release 1.2 adds the 115 MHz grade, the function of release 1.1 closed with `clk` at 8.696 ns as a drop-in for the
@@ -102,6 +143,10 @@ testbench (112.1 us at 103 MHz, 100.4 us at 115 MHz for the same cycles):
 |---|---|---|---|---|---|
 | 103 MHz, release 1.1 | 49.34 mW | 31.29 mW | 9.37 mW | 5,531 nJ over 112.1 us | sign-off, r15 at 3a6b517 (r19 the same) |
 | 115 MHz grade, release 1.2 | 54.47 mW | 34.93 mW | 9.72 mW | 5,471 nJ over 100.4 us | sign-off, r19 at 7f2d246 |
+| compact derivative, release 1.3 | 48.42 mW (limit 49.34) | 31.29 mW | 8.56 mW | 5,428 nJ over 112.1 us | sign-off, r21 at 1e5ddc6 |
+
+The derivative's die is 2,737,407 um2 against release 1.1's 3,745,439 um2 (73.1%), and its clock network takes
+0.81 mW less than release 1.1's.
 
 Open items and known limits:
 
@@ -122,7 +167,14 @@ Open items and known limits:
   times with other parasitics than the sign-off's would see other means.
 * The grade's scan stitching and routing repair reuse the frozen flow's hooks, with one copied and changed file
   (`grade115/scan_chains.tcl`), because the flow's files are frozen with release 1.0.
-* No SRAM built-in self-test controller and no at-speed test are part of either macro. The SRAMs' test pins are
+* The derivative's hold at the fast corner has 0.0185 ns of slack, on SRAM write-mask inputs whose SRAM clock leads
+  the registers by only 0.145 ns at that corner (runs/r21_release_1_3.rst). Its timing models carry the 5% derate as
+  the grade's do, and its mean clock arrivals are its own, not release 1.1's (integration notes, The compact
+  derivative).
+* The derivative's west pins stand 253.26 um lower than release 1.1's; it is not a drop-in for the 103 MHz macro.
+* The strict antenna deck of the closing guide was not run on the derivative's GDS; the sign-off's antenna check
+  passed.
+* No SRAM built-in self-test controller and no at-speed test are part of any of the macros. The SRAMs' test pins are
   tied.
 * The release notes list the remaining known limits.
 
@@ -142,14 +194,17 @@ It runs the reference model's self-test, `signoff run signoff/antlia_sce.toml --
 the same groups of the ECO's configuration on the patched copy, lock, design and bench of the 115 MHz grade at its
 period, the 1.0 flow through global placement, `signoff run --early` on the placed database and
 `scripts/check_floorplan.tcl`, which holds the placed design and the flow's settings to the floorplan and scan
-targets, and the grade's flow through global placement with `signoff run --early` on its placed database. Other targets:
+targets, the grade's flow through global placement with `signoff run --early` on its placed database, and the
+compact derivative's lock, design and bench, its flow through global placement, `signoff run --early` and the floorplan
+check with its own settings on its placed database. CI at commit 1e5ddc6 took 20 minutes 26 seconds on a loaded
+machine. Other targets:
 
 | Target | Does |
 |---|---|
 | `make test` | model self-test, lock, design, bench, coverage and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `place_repair_timing`, `cts`, `route`, `finish` | the flow stages, into `build/flow` |
-| `make signoff` | the 1.0 flow and the grade's flow side by side, sign-off of 1.0, the ECO and its sign-off, the grade's sign-off, and the project's own checks and hand-off views of release 1.1's and the grade's databases |
+| `make signoff` | the 1.0 flow beside the grade's and then the derivative's flow, sign-off of 1.0, the ECO and its sign-off, the grade's and the derivative's sign-offs, and the project's own checks and hand-off views of release 1.1's, the grade's and the derivative's databases |
 | `make eco-sources` | the patched copy of the frozen sources in `build/eco/src` |
 | `make eco-test` | model self-test, lock, design, bench, coverage and mutants of the patched copy |
 | `make eco` | the ECO on the routed 1.0 database, from the patch to the GDS, into `build/eco/flow` |
@@ -157,6 +212,8 @@ targets, and the grade's flow through global placement with `signoff run --early
 | `make views` | the hand-off views of a final database into `build/views`, each read back by an integrator's tools |
 | `make g115-sources`, `g115-test`, `g115-place`, `g115-finish` | the grade's staged sources in `build/g115/src`, its function groups, and its flow into `build/g115/flow` |
 | `make g115-signoff` | the grade's sign-off into `build/signoff/g115` |
+| `make compact-finish`, `compact-function`, `compact-early`, `compact-check-floorplan` | the derivative's flow into `build/compact/flow`, its lock, design and bench, its early run and floorplan check on the placed database |
+| `make compact-reports` | the derivative's placed and signed-off timing, least hold endpoints and layout picture into `build/compact/reports` |
 
 ## Contents
 
@@ -164,6 +221,7 @@ targets, and the grade's flow through global placement with `signoff run --early
 |---|---|
 | `rtl/` | the RTL of release 1.0, one module per file, frozen |
 | `eco/` | the patch of release 1.1 to the frozen sources, its generated layout commands and their generator, and the ECO stage |
+| `compact/` | the compact derivative's flow settings and hooks (outline, pins, fixed-filler strips, SRAM-input drivers, setup ECO after routing), its design description, floorplan-check settings and reports |
 | `grade115/` | the 115 MHz grade's flow settings and hooks, its design description, release 1.1's pin list (written by `grade115/write_pins.tcl`) and its timing report |
 | `tb/`, `tests/` | the self-checking testbench, its case generator and cases, the scan and reset benches |
 | `model/` | the bit-exact reference model, its self-test and the throughput workload |
