@@ -389,3 +389,69 @@ Every input pin of the grade has an antenna diode (sg13g2_antennanp) beside it, 
 diffusion area and the chip may put any metal on those nets. Three scan inputs (``scan_in[1]``, ``scan_in[4]`` and
 ``scan_in[6]``) also have a buffer beside the pin, because their first registers stand 500 to 1,210 um away.
 
+
+The compact derivative
+----------------------
+
+The compact derivative (release 1.3) is a third ``antlia_sce`` with release 1.1's function at 103 MHz (``clk`` at
+9.708 ns, ``cfg_clk`` at 40 ns), for a chip whose layer slot keeps release 1.1's width and is lower. It is not a
+drop-in for the 103 MHz macro. ``make signoff`` writes its views into ``build/views_compact`` from the database and
+sign-off run of run r21 (commit 1e5ddc6); every view was read back there by OpenROAD, KLayout and OpenSTA, as for the
+other macros.
+
+Outline and pins:
+
+* Die 2,446.56 x 1,118.88 um (2,737,407 um2) with its origin at the lower left corner; core (4.80, 3.78) to
+  (2,441.76, 1,115.10) um. The abstract's ``SIZE`` is 2446.560 BY 1118.880.
+* The SRAMs stand in two rows of three as in release 1.1: the north row at y = 778.64 um (R0, pins facing south),
+  the south row at y = 3.78 um (MX, pins facing north). The band between them is 438.40 um high.
+* 133 signal pins on release 1.1's edges, in its order and on its layers: 80 south pins on Metal2 and 17 on Metal4 at
+  release 1.1's positions, 18 west pins on Metal3 at y = 416.54 to 702.34 um (release 1.1's positions moved by -253.26
+  um), and 18 east pins on Metal3 at y = 458.12 to 658.24 um (release 1.1's positions). Against release 1.1's
+  abstract, 115 of 135 pins are in the same place; the 18 west pins and the two supply pins differ.
+* The supply pins are the TopMetal1 straps, as in release 1.1, over the lower die.
+
+Clock arrival, the derivative's own, from the project's clock report on the sign-off extraction of run r21:
+
+.. list-table:: Clock insertion of the compact derivative, run r21
+   :header-rows: 1
+
+   * - Sinks
+     - Slow corner: least / mean / largest (ns)
+     - Fast corner: least / mean / largest (ns)
+   * - ``clk``, 3,518 flop pins
+     - 2.273 / 2.354 / 2.480
+     - 0.962 / 1.003 / 1.057
+   * - ``clk``, 6 SRAM clocks
+     - 1.944 / 2.012 / 2.047
+     - 0.829 / 0.858 / 0.877
+   * - ``cfg_clk``, 123 flop pins
+     - 0.901 / 0.952 / 0.994
+     - 0.385 / 0.407 / 0.426
+
+The mean arrival at all registers, as the sign-off reads it, is ``clk`` 2.242 ns slow and 0.955 ns fast, and
+``cfg_clk`` 0.906 ns slow and 0.388 ns fast, against release 1.1's 2.226 / 0.950 and 1.191 / 0.503 ns. The chip's
+tree is balanced to the derivative's figures, not release 1.1's. The SRAM clocks lead the registers' mean by 0.342 ns
+at the slow corner and 0.145 ns at the fast corner.
+
+What differs from release 1.1's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Difference
+   * - ``antlia_sce.lef``
+     - the outline, the west pins' positions and the supply straps; antenna areas of the derivative's own nets, with a
+       diode at every input pin, so the largest ratio of the block's metal to gate on a pin is 51 (``reg_wdata[23]``,
+       Metal3) against 189 in release 1.1
+   * - ``antlia_sce_slow_1p08V_125C.lib``, ``antlia_sce_fast_1p32V_m40C.lib``
+     - arcs of the derivative's netlist with the 5% derate in them, as the grade's; the other side of each
+       clock-to-output arc is listed in ``antlia_sce_*_ocv.tsv`` (up to 0.423 ns of hold at the slow corner on
+       ``scan_out[4]``, up to 0.171 ns of setup at the fast corner)
+   * - ``antlia_sce_*.sdc``
+     - release 1.1's periods and port budgets, with the derivative's own clock arrivals in the budgets
+   * - ``antlia_sce.gds``, ``antlia_sce.v``, ``antlia_sce.pg.v``, ``antlia_sce_*.spef``
+     - the derivative's own layout, netlists and extraction
+
+As for the grade, the chip must not derate the macro's arcs again. Each input pin has an antenna diode beside it.

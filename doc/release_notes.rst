@@ -1,6 +1,46 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds a third hard macro, the compact derivative, for a cost-reduced product of the chip family whose
+layer slot keeps the width and gives up height. It has release 1.1's function cycle for cycle at 103 MHz (9.708 ns),
+its ports, pin edges, pin order and layers, and the south pins' positions, in a die of 2,446.56 x 1,118.88 um against
+2,446.56 x 1,530.90 um. Releases 1.0, 1.1 and 1.2 are unchanged and are rebuilt and signed off by the same
+``make signoff``. The derivative has its own sign-off configuration (``signoff/antlia_sce_compact.toml``) with the
+specification's limits for it, and ``[frozen]`` from release 1.1's final database holds its ports and pin order.
+
+What the derivative changes, and why (Antlia-SCE specification, Compact derivative at 103 MHz):
+
+* The band between the SRAM rows is 438.4 um high against 850.4 um; the SRAM rows, their orientations, the row gaps
+  and the south pin channel are release 1.1's against the new core edges.
+* The west and east pins keep their order, spacing and layers and move as one group each to the band's middle line:
+  the event pins by -253.26 um, the spike pins not at all.
+* Placement runs at a density of 0.6, routability-driven, with strips of fixed filler cells along the six SRAM pin
+  edges, because release 1.1's density of 0.5 would fill 93% of the band's rows (design review, C1).
+* The spike FIFO's fence, the event input's fence, the antenna diodes at the input pins and the wire capacitance by
+  corner are the grade's.
+* Before global routing, each driver of an SRAM input whose slew at the pin exceeds 0.45 ns takes the next larger
+  drive (run r20: an SRAM-input slew of 0.714 ns failed the sign-off's electrical check).
+* After detailed routing, the database is extracted as the sign-off extracts it, and the cells on paths with less
+  than 0.1 ns of setup take the next larger drive and are routed again (run r20: the repair after routing split a
+  net on the ``spk_ready`` path, and setup failed by 0.159 ns).
+* The mean clock arrivals are the derivative's own, since it goes into another chip; the integration notes state
+  them.
+
+Run r21, ``make signoff`` on a fresh clone of commit 1e5ddc6, gave SIGNOFF PASS for all four configurations, and
+every own check and ``make views`` passed on release 1.1's, the grade's and the derivative's databases. The
+derivative's figures at sign-off: setup +0.970 ns (shift +4.749 ns), hold +0.0185 ns at the fast corner, clock
+insertion at most 2.480 ns and skew 0.536 ns, static drop 0.035%, and 48.42 mW over the throughput workload (clock
+network 8.56 mW, SRAMs 31.29 mW) against release 1.1's 49.34 mW.
+
+Known limits of release 1.3 are those of the grade, with these changes:
+
+* The derivative is not a drop-in for the 103 MHz macro: its outline and its west pins differ.
+* Its least hold at the fast corner is 0.0185 ns, on SRAM write-mask inputs (runs, r21).
+* The strict antenna deck of the closing guide was not run on its GDS.
+
 Release 1.2
 -----------
 

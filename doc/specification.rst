@@ -729,3 +729,11 @@ Clock
 The trees are built as in release 1.1, with its register balance of 0.08 ns and an SRAM lead of 0.35 ns. The
 derivative goes into another chip, so its mean arrivals at the registers are measured and stated in the integration
 notes rather than matched to release 1.1's.
+
+The SRAM lead comes from the SRAM inputs' hold at the slow corner, where the SRAM's hold time is longest (0.89 ns on
+A_BM). The least SRAM-input hold there read +0.175 ns with a lead of 0.342 ns (run r21, on count bank 1's A_BM[1]
+from ``u_binning.slot_mask[0]``), so without a lead that input would miss by about 0.17 ns, and the lead must be at
+least about 0.2 ns. The skew limit of 0.6 ns less the registers' spread of 0.206 ns bounds it from above at about
+0.39 ns. The release 1.1 figure of 0.35 ns lies inside both bounds, and the clock report holds it to 0.20 to 0.50 ns
+at the slow corner. Measured in run r21: clock insertion at most 2.480 ns, skew 0.536 ns, lead 0.342 ns slow and
+0.145 ns fast.
