@@ -324,3 +324,63 @@ access meets.
      - Held, then performed once the core leaves reset. Initialization does not delay it.
    * - An event offered in the first cycle after initialization
      - Taken normally.
+
+BIST registers
+--------------
+
+Release 1.4 adds the registers of the SRAM built-in self-test at 0x30 to 0x3F. Each reads zero until a start request or
+a BIST_SELECT write has been made, and the reserved addresses 0x37 to 0x3F read zero. The SRAMs are numbered 0 and 1 for count banks 0
+and 1, and 2 to 5 for membrane banks 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x30
+     - BIST_CONTROL
+     - write
+     - bits 31:16 key, 0xB157 for a start; bit 0 start. Reads zero.
+   * - 0x31
+     - BIST_STATUS
+     - read
+     - bit 0 BUSY, from the taken start until done; bit 1 DONE, the last BIST ran to its end; bit 2 FAIL, some SRAM
+       failed; bit 3 REFUSED, the last start request was refused; bits 13:8 fail flag of SRAM 0 to 5
+   * - 0x32
+     - BIST_CYCLES
+     - read
+     - bits 15:0 ``clk`` cycles from the taken start to done, of the last BIST
+   * - 0x33
+     - BIST_SELECT
+     - read, write
+     - bits 2:0 the SRAM that 0x34 to 0x36 report; 6 and 7 report zero
+   * - 0x34
+     - BIST_RESULT
+     - read
+     - bit 31 fail flag of the selected SRAM; bits 9:0 the address of its first failing read
+   * - 0x35, 0x36
+     - BIST_BITS_LOW, BIST_BITS_HIGH
+     - read
+     - bits 31:0 and 63:32 of the first failing word's failing bits, expected XOR read
+
+A taken start clears DONE, FAIL, REFUSED, the fail flags and the results, and sets BUSY. A refused start sets REFUSED
+and changes nothing else. BIST_SELECT keeps its value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet a BIST
+     - Outcome
+   * - A start request while the run enable is set, before initialization is done, during a pass or a clear, with a
+       window end waiting, during a BIST, or with a wrong key
+     - Refused. BIST_STATUS shows REFUSED until the next start request.
+   * - A write to CONTROL, THRESHOLD or WEIGHT during a BIST
+     - Waits without acknowledge and is performed when the BIST is done.
+   * - A read during a BIST
+     - Performed at once.
+   * - Events during a BIST
+     - ``evt_ready`` is low from the cycle after the start is taken until the BIST is done.
+   * - ``rst_n`` during a BIST
+     - The BIST stops, every BIST register clears and initialization rewrites all six SRAMs.

@@ -737,3 +737,90 @@ least about 0.2 ns. The skew limit of 0.6 ns less the registers' spread of 0.206
 0.39 ns. The release 1.1 figure of 0.35 ns lies inside both bounds, and the clock report holds it to 0.20 to 0.50 ns
 at the slow corner. Measured in run r21: clock insertion at most 2.480 ns, skew 0.536 ns, lead 0.342 ns slow and
 0.145 ns fast.
+
+SRAM built-in self-test
+-----------------------
+
+Release 1.4 adds a memory built-in self-test (BIST) of the six SRAMs to release 1.1 at 103 MHz, started and read
+through the register port. It is a drop-in for release 1.1 in the same chip. Releases 1.0 to 1.3 stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - BIST release
+   * - sign-off configuration
+     - ``signoff/antlia_sce_bist.toml``, with the limits ``signoff/antlia_sce_bist.limits.toml``; top ``antlia_sce``
+   * - clocks, modes, ports
+     - release 1.1's, with its port budgets, uncertainty and OCV; the BIST runs on ``clk`` in ``func``, at speed
+   * - kept from release 1.1
+     - ports, pins, pin order and outline; SRAM rows; the function and every cycle count outside a BIST; the mean
+       ``clk`` and ``cfg_clk`` arrivals within 50 ps at both corners; insertion at most 2.7 ns and skew at most
+       0.6 ns to every flop and SRAM clock pin, ``A_BIST_CLK`` included; scan in eight chains within 10%
+   * - power
+     - at the workload, at most 50.3 mW
+   * - BIST time
+     - 24,576 access cycles, 24,582 ``clk`` cycles from the taken start to done with no event in flight
+
+Algorithm
+~~~~~~~~~
+
+All six SRAMs are tested in parallel, one access a cycle. The test has three parts, each a sweep over the 1,024
+words for every element:
+
+#. March C- on the checkerboard background, which holds 0x5555... at even addresses and 0xAAAA... at odd ones:
+   up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0 (10 accesses a word). Here 0 is the background word and
+   1 its complement.
+#. The mask element, up, four accesses a word. Each write carries the complement of the stored word, first under
+   the mask 0x5555... and then under 0xAAAA..., and each is read back (the background with its even bits inverted,
+   then the complement of the background). A write-mask bit stuck at 0 therefore leaves its bit unchanged, and one
+   stuck at 1 changes its bit during the other write.
+#. March C- on the solid background (all zeros), as in the first part.
+
+The solid part runs last, so every SRAM holds zeros at the end, which is the state that initialization leaves. A
+read is compared two cycles after its access, when its word is in the wrapper's read register. Each SRAM keeps a fail
+flag, the address of its first failing read and that word's failing bits (expected word XOR read word).
+
+Start and entry
+~~~~~~~~~~~~~~~
+
+A start is a write of 0xB157 in bits 31:16 and 1 in bit 0 of BIST_CONTROL. It is taken only when the core is idle:
+the run enable is clear, initialization is done, no pass or clear is busy, no window end waits in the input register
+and no BIST is busy. A start request with another key, or at any other time, has no effect except that
+BIST_STATUS shows REFUSED. A write with bit 0 clear does nothing.
+
+The run enable gates only the swap, so events are still binned when a start is taken. The start is therefore handled
+like a waiting window end: ``evt_ready`` falls, the input register and the binning pipeline drain, every ``A_MEN``
+stays low for at least two cycles, then ``A_BIST_EN`` rises and the first BIST access follows a cycle later. At the
+end, ``A_BIST_MEN`` falls a cycle before ``A_BIST_EN``. Outside reset, ``A_BIST_EN`` therefore changes only with
+``A_MEN`` and ``A_BIST_MEN`` both low in the cycle before and the cycle after. A full spike FIFO stalls the binning
+pipeline, so a start taken during a stall enters the test once ``spk_ready`` lets the FIFO drain.
+
+During a BIST
+~~~~~~~~~~~~~
+
+``evt_ready`` is low. A write to CONTROL, a THRESHOLD or a WEIGHT waits unacknowledged, as during a pass, and is
+performed when the BIST is done. Reads are answered at once. A start request is refused. The configuration
+registers keep their values. The BIST clears every count and membrane word and the active occupancy bitmap, so
+events binned before the start leave no occupied tile without counts. Once BIST_STATUS shows DONE, the results are
+static until the next taken start or core reset, and ``evt_ready`` rises again.
+
+Reset
+~~~~~
+
+A core reset aborts a BIST. ``A_BIST_EN`` and ``A_BIST_MEN`` reset asynchronously, so the SRAMs return to their
+functional ports at once, and the initialization that follows the reset rewrites every word. Every BIST register
+resets to zero. ``scan_en`` holds ``A_BIST_EN`` and ``A_BIST_MEN`` low and stops ``A_BIST_CLK``, so scan shift never
+opens the BIST port.
+
+Structure
+~~~~~~~~~
+
+The controller stands beside the register file. It walks the parts, elements and addresses and sends all six collars
+one registered command a cycle: select, access, write, address, the data polarity of even and odd bits, the
+background and the two halves of the write mask. Each collar stands in the strip along its SRAM's pin edge and
+registers the command once more, so the ``A_BIST_*`` pins are driven from registers within about 100 um, and the
+data and mask pins from one register for even bits and one for odd bits. ``A_BIST_CLK`` is ``clk`` through a clock
+gate that is enabled only while the collar selects the BIST port. The Liberty has no arc from ``A_BIST_CLK`` to
+``A_DOUT``, so BIST reads are timed through the ``A_CLK`` arc and both clock pins of each SRAM are balanced within the
+tree's skew.
