@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# run as: bash bist/tb/run.sh [build folder], after make bist-sources
+# The sign-off runs this bench only inside coverage and mutants, so this gives its runs alone in about two minutes.
+set -uo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$(realpath -m "${1:-$root/build/bist/tb}")
+mkdir -p "$build"
+cd "$root"
+
+# bench
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("bist/design.json"))["files"]))')
+if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
+  --x-initial unique --x-assign unique --top-module antlia_sce_bist_tb --Mdir "$build/obj" \
+  tests/cells/sg13g2_slgcp_1.sv bist/sim/sram_fault_model.v $rtl bist/tb/antlia_sce_bist_tb.sv \
+  >"$build/build.log" 2>&1; then
+  echo "FAIL bench not built (see $build/build.log)"
+  exit 1
+fi
+
+# runs, as the sign-off configuration lists them
+mapfile -t runs < <(python3 -c '
+import tomllib
+config = tomllib.load(open("signoff/antlia_sce_bist.toml", "rb"))
+for bench in config.get("extra_bench", []):
+    if bench["top"] == "antlia_sce_bist_tb":
+        print("\n".join(bench["plusargs"]))
+')
+if [ "${#runs[@]}" -eq 0 ]; then
+  echo "FAIL no run of antlia_sce_bist_tb in signoff/antlia_sce_bist.toml"
+  exit 1
+fi
+
+failures=0
+for number in "${!runs[@]}"; do
+  log=$build/run$number.log
+  start=$(date +%s%N)
+  "$build/obj/Vantlia_sce_bist_tb" +verilator+seed+1 ${runs[$number]} +period_ns=9.708 >"$log" 2>&1
+  status=$?
+  milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
+  last=$(grep -v -e '^- ' -e '^$' "$log" | tail -1)
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
+    printf 'PASS %6.2f s  %s\n' "$milliseconds.0e-3" "${runs[$number]}"
+  else
+    printf 'FAIL %6.2f s  %s\n' "$milliseconds.0e-3" "${runs[$number]}"
+    grep -m 2 -e 'BENCH FAIL' -e '%Error' "$log" | sed 's/^/     /'
+    failures=$((failures + 1))
+  fi
+done
+echo "$failures of ${#runs[@]} runs failed (logs in $build)"
+[ "$failures" -eq 0 ]
