@@ -2,7 +2,8 @@ SHELL := /bin/bash
 CONFIG := signoff/antlia_sce.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test ci model cases early check-floorplan own-checks signoff release-1-0 release-1-1 release-1-2 release-1-3 views clean
+.PHONY: test ci model cases early check-floorplan own-checks signoff release-1-0 release-1-1 release-1-2 release-1-3 \
+	release-1-4 views clean
 
 # the README's test command
 test: model
@@ -18,6 +19,7 @@ include flow/flow.mk
 include eco/eco.mk
 include grade115/grade.mk
 include compact/compact.mk
+include bist/bist.mk
 
 PLACED := $(FLOW_WORK)/results/ihp-sg13g2/antlia_sce/base/3_place.odb
 
@@ -30,7 +32,7 @@ check-floorplan: place
 ci: FLOW_CORES = 8
 ci: G115_CORES = 8
 ci: COMPACT_CORES = 8
-ci: test eco-test g115-function compact-function place early check-floorplan g115-early compact-early \
+ci: test eco-test g115-function compact-function bist-function place early check-floorplan g115-early compact-early \
 	compact-check-floorplan
 
 FINAL := $(FLOW_WORK)/results/ihp-sg13g2/antlia_sce/base/6_final.odb
@@ -63,36 +65,46 @@ views:
 		scripts/views.sh
 
 # every result from a clean checkout: release 1.0, the ECO of release 1.1 on its database, the 115 MHz grade, the
-# compact derivative, and the own checks and views of release 1.1's, the grade's and the derivative's databases; a
-# failure is reported after all parts have run
+# compact derivative, the self-test release, and the own checks and views of release 1.1's, the grade's, the
+# derivative's and the self-test release's databases; a failure is reported after all parts have run
 # The thread counts are pinned, because the flow repeats exactly only at a fixed count: release 1.0's flow at 8 threads
-# and the grade's at 6 side by side, then the derivative's at 6 beside release 1.0's sign-off and the ECO (4). The
-# grade's and the derivative's sign-offs need release 1.1's final database for [frozen], so they start after the ECO,
-# beside release 1.1's sign-off, at 5 jobs each. Side logs: build/g115/flow.log, build/compact/flow.log,
-# build/g115/release.log and build/compact/release.log.
+# and the grade's at 6 side by side, then the self-test release's at 6 beside release 1.0's sign-off and the ECO (4),
+# and the derivative's at 6 once the grade's is done. The grade's, the derivative's and the self-test release's
+# sign-offs need release 1.1's final database for [frozen], so they start after the ECO, beside release 1.1's
+# sign-off, at 4 jobs each. Side logs: build/g115/flow.log, build/compact/flow.log, build/bist/flow.log and
+# build/*/release.log.
 ECO_FINAL = $(ECO_RESULTS)/6_final.odb
 signoff:
-	mkdir -p build/g115 build/compact
+	mkdir -p build/g115 build/compact build/bist
 	status=0; \
 	( $(MAKE) g115-finish G115_CORES=6 >build/g115/flow.log 2>&1; echo $$? >build/g115/flow.status; \
 	  $(MAKE) compact-finish COMPACT_CORES=6 >build/compact/flow.log 2>&1; echo $$? >build/compact/flow.status ) & \
 	flows=$$!; \
+	$(MAKE) finish FLOW_CORES=8 || status=1; \
+	( $(MAKE) bist-finish BIST_CORES=6 >build/bist/flow.log 2>&1; echo $$? >build/bist/flow.status ) & \
+	bist=$$!; \
 	$(MAKE) release-1-0 || status=1; \
 	$(MAKE) eco || status=1; \
-	wait $$flows; \
-	for part in g115 compact; do \
+	wait $$flows $$bist; \
+	for part in g115 compact bist; do \
 		test "$$(cat build/$$part/flow.status)" = 0 || { status=1; echo "flow failed: build/$$part/flow.log"; }; done; \
-	$(MAKE) release-1-2 SIGNOFF_JOBS=5 >build/g115/release.log 2>&1 & grade=$$!; \
-	$(MAKE) release-1-3 SIGNOFF_JOBS=5 >build/compact/release.log 2>&1 & compact=$$!; \
-	$(MAKE) release-1-1 SIGNOFF_JOBS=5 || status=1; \
+	$(MAKE) release-1-2 SIGNOFF_JOBS=4 >build/g115/release.log 2>&1 & grade=$$!; \
+	$(MAKE) release-1-3 SIGNOFF_JOBS=4 >build/compact/release.log 2>&1 & compact=$$!; \
+	$(MAKE) release-1-4 SIGNOFF_JOBS=4 >build/bist/release.log 2>&1 & selftest=$$!; \
+	$(MAKE) release-1-1 SIGNOFF_JOBS=4 || status=1; \
 	wait $$grade || { status=1; echo "release 1.2 failed (build/g115/release.log)"; }; \
 	wait $$compact || { status=1; echo "release 1.3 failed (build/compact/release.log)"; }; \
-	tail -n 40 build/g115/release.log build/compact/release.log; \
+	wait $$selftest || { status=1; echo "release 1.4 failed (build/bist/release.log)"; }; \
+	tail -n 40 build/g115/release.log build/compact/release.log build/bist/release.log; \
 	exit $$status
 
 release-1-0: FLOW_CORES = 8
 release-1-0: finish
-	signoff run $(CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) --record
+	status=0; \
+	signoff run $(CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) --record || status=1; \
+	scripts/congestion_map.sh $(FLOW_WORK)/results/ihp-sg13g2/antlia_sce/base/5_1_grt.odb \
+		build/reports/congestion_map.png || status=1; \
+	exit $$status
 
 # The ECO's sub-make keeps the default of 4 threads, as in runs r15 and r16.
 release-1-1:
@@ -110,6 +122,18 @@ release-1-2:
 	$(MAKE) own-checks FINAL=$(G115_RESULTS)/6_final.odb SIGNOFF_PARASITICS=build/signoff/g115/parasitics || status=1; \
 	$(MAKE) views RESULTS=$(G115_RESULTS) SIGNOFF_RUN=build/signoff/g115 VIEWS=build/views_115 OCV_DERATE=0.05 \
 		FUNC_SDC=constraints/func_115.sdc || status=1; \
+	scripts/congestion_map.sh $(G115_RESULTS)/5_1_grt.odb build/g115/reports/congestion_map.png || status=1; \
+	exit $$status
+
+# The self-test release is judged as the grade is, at release 1.1's means; its timing models carry the 5% derate.
+release-1-4:
+	status=0; \
+	$(MAKE) bist-cases || status=1; \
+	signoff run $(BIST_CONFIG) --out build/signoff/bist -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) own-checks FINAL=$(BIST_RESULTS)/6_final.odb SIGNOFF_PARASITICS=build/signoff/bist/parasitics || status=1; \
+	$(MAKE) views RESULTS=$(BIST_RESULTS) SIGNOFF_RUN=build/signoff/bist VIEWS=build/views_bist OCV_DERATE=0.05 \
+		|| status=1; \
+	$(MAKE) bist-reports || status=1; \
 	exit $$status
 
 # The derivative is judged on its own outline settings and states its own clock arrivals; its timing models carry
@@ -127,4 +151,4 @@ release-1-3:
 	exit $$status
 
 clean:
-	rm -rf build/signoff build/flow build/eco build/g115 build/compact build/dft
+	rm -rf build/signoff build/flow build/eco build/g115 build/compact build/bist build/dft

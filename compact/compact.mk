@@ -59,7 +59,7 @@ compact-signoff:
 	signoff run $(COMPACT_CONFIG) --out build/signoff/compact -j $(SIGNOFF_JOBS) --record
 
 # reports for the run record: placed and signed-off timing of the named paths, the ten least hold endpoints at the
-# fast corner, and the layout picture
+# fast corner, the layout picture, the congestion map of the global route and the strict antenna deck
 COMPACT_SIGNOFF := build/signoff/compact
 compact-reports:
 	mkdir -p build/compact/reports
@@ -71,3 +71,5 @@ compact-reports:
 		SDC=$(COMPACT_SIGNOFF)/timing/func/fast_1p32V_m40C/effective.sdc \
 		openroad -exit -no_init compact/hold_report.tcl >build/compact/reports/hold_signoff.txt
 	scripts/layout_picture.sh $(COMPACT_RESULTS) build/compact/reports/antlia_sce_compact_layout.png
+	scripts/congestion_map.sh $(COMPACT_RESULTS)/5_1_grt.odb build/compact/reports/congestion_map.png
+	scripts/strict_antenna.sh $(COMPACT_RESULTS)/6_final.gds build/compact/reports/antenna

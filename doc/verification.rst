@@ -324,6 +324,76 @@ it does not on this design.
 The mutant report of the sign-off run (``mutants/mutants.csv``) names the run that caught each mutant. The
 ``windows`` run is named for 32 of the 44.
 
+SRAM self-test (release 1.4)
+----------------------------
+
+The locked testbench judges release 1.4's function unchanged, on the RTL and on the routed netlist. The kit's SRAM
+model never fails, so the configuration ``antlia_sce_bist`` names the project's own model of the macro
+(``bist/sim/sram_fault_model.v``) as the SRAMs' model in every simulation. It is fault-free unless plusargs name a
+fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Meaning
+   * - ``+sram_macro=NAME``
+     - the fault goes into the one SRAM whose instance path contains NAME (``u_count_bank1``,
+       ``u_membrane_bank2``), in the RTL and in the flat netlist; without it no fault is planted
+   * - ``+sram_fault=CLASS``
+     - ``stuck0``, ``stuck1`` (the cell holds that value), ``rise``, ``fall`` (the cell cannot make that
+       transition), ``coupling`` (a write that takes the cell from 0 to 1 inverts the same bit of the next word),
+       ``alias`` (every access to the word goes to word ``+sram_alias=N``), ``mask0``, ``mask1`` (the write-mask
+       bit is taken as 0 or 1 on every write of either port)
+   * - ``+sram_address=A``, ``+sram_bit=B``
+     - the word (0 to 1023) and bit (0 to 63) of the fault; every class needs both
+
+An unknown class or a number out of range stops the run at time 0, and the faulty SRAM prints the fault it holds.
+``make bist-model-test`` drives the model and the kit's behavioural model with the same random sequence of reads,
+masked writes, write-throughs, idle cycles and port changes for three seeds of 200,000 cycles and requires equal
+outputs, then requires a planted fault to make them differ and each fault class to change the output.
+
+The BIST testbench (``bist/tb/antlia_sce_bist_tb.sv``) is an extra bench of the configuration, so coverage and
+mutants count its twelve runs. ``make bist-function``, which CI runs, also runs them on their own with
+``bist/tb/run.sh``, because the sign-off runs an extra bench only inside coverage and mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``bist_pass``
+     - a fault-free BIST of all six SRAMs: DONE without FAIL, every result zero for every BIST_SELECT value,
+       BIST_CYCLES of exactly 24,582 equal to the cycles that ``evt_ready`` stays low (``FIGURE bist_cycles``), a
+       THRESHOLD write that waits until done, the configuration kept, reserved addresses reading zero, then the
+       ``windows`` case against the model's spikes
+   * - eight fault runs
+     - stuck-at 1 (count bank 1), falling transition (membrane bank 0), coupling (membrane bank 1), aliasing
+       (membrane bank 2), mask bit stuck at 0 on an even and an odd bit (membrane bank 3, count bank 0) and stuck at
+       1 on an even and an odd bit (count bank 1, membrane bank 2): only the faulty SRAM's flag set, and BIST_RESULT
+       and the failing bits exactly as the algorithm gives them; then a new start that clears the results
+   * - ``refusals``
+     - a start during initialization, with three wrong keys, during a BIST, with the run enable set, during a pass,
+       during the clear and with a window end waiting: each shows REFUSED and changes nothing, then a taken start
+   * - ``under_events``
+     - a start taken while events arrive at the maximum rate, a CONTROL write that waits and reads answered during
+       the BIST, ``evt_ready`` low throughout, then an empty window that shows no tile left occupied and the
+       ``core_reset_2`` case
+   * - ``core_reset``
+     - a core reset about 12,000 cycles into a BIST, every BIST register zero afterwards, initialization as after
+       any reset, then the ``core_reset_3`` case
+
+A mask bit stuck at 0 is never written, not even by initialization, so the first failing address of the two mask0
+runs depends on the SRAM's fill at power-up. Those runs check the failing SRAM and bit but accept any address.
+
+The select rule is an assertion in the SRAM wrapper: outside reset, ``A_BIST_EN`` changes only with ``A_MEN`` and
+``A_BIST_MEN`` low in the cycle before and the cycle after. It fires in every run that enters or leaves a BIST.
+Assertions are not part of the netlist, so the gate-level runs do not check the rule.
+
+The configuration plants two faults in the collar. A compare bit stuck at equal (bit 13) is caught by the stuck-at
+run, and the odd bits of the background register stuck at 0 by the transition, aliasing and mask runs. Each was
+seen to fail the BIST bench's runs on the RTL (2 and 4 of 12 runs), and sign-off's faults check repeats them.
+
 Not covered here
 ----------------
 

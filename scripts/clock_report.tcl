@@ -12,7 +12,8 @@ set ocv_derate 0.05
 set corners {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
 set corner_name [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set mean_tolerance 0.05
-set sram_clock_pin A_CLK
+# A_BIST_CLK is a clock pin only where the self-test drives it
+set sram_clock_pins {A_CLK A_BIST_CLK}
 set hold_buffer_pattern hold*
 
 set failures 0
@@ -170,11 +171,19 @@ foreach clock [all_clocks] {
   set name [get_name $clock]
   set flop_pins {}
   set sram_pins {}
+  set functional_pins {}
+  set bist_pins {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set inst [[sta::sta_to_db_pin $pin] getInst]
     if {[[$inst getMaster] isBlock]} {
-      if {[[[sta::sta_to_db_pin $pin] getMTerm] getName] eq $sram_clock_pin} {
+      set pin_name [[[sta::sta_to_db_pin $pin] getMTerm] getName]
+      if {$pin_name in $sram_clock_pins} {
         lappend sram_pins $pin
+      }
+      if {$pin_name eq "A_CLK"} {
+        lappend functional_pins $pin
+      } elseif {$pin_name eq "A_BIST_CLK"} {
+        dict set bist_pins [$inst getName] $pin
       }
     } else {
       lappend flop_pins $pin
@@ -202,7 +211,26 @@ foreach clock [all_clocks] {
   set all [summary [lsort -real -index 0 [concat $flop_values $sram_values]]]
   judge [expr {[dict get $all skew] <= $skew_limit}] "$name flops and srams skew" [format \
     "%.3f ns from %s to %s, limit %.1f" [dict get $all skew] [dict get $all first] [dict get $all last] $skew_limit]
-  set lead [expr {[dict get $flops mean] - [dict get $srams mean]}]
+  set lead [expr {[dict get $flops mean] - [dict get [summary [arrivals $functional_pins]] mean]}]
+  if {[dict size $bist_pins]} {
+    set worst 0.0
+    set worst_name ""
+    foreach pin $functional_pins {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {![dict exists $bist_pins [$inst getName]]} {
+        result FAIL "$name sram pin pairs" "[$inst getName] has no clocked A_BIST_CLK"
+        continue
+      }
+      set difference [expr {[get_property [dict get $bist_pins [$inst getName]] arrival_max_rise] \
+        - [get_property $pin arrival_max_rise]}]
+      if {abs($difference) >= abs($worst)} {
+        set worst $difference
+        set worst_name [$inst getName]
+      }
+    }
+    judge [expr {abs($worst) <= [dict get $flops skew]}] "$name sram pin pairs" [format \
+      "A_BIST_CLK %+.3f ns from A_CLK at %s, limit the flops' skew %.3f" $worst $worst_name [dict get $flops skew]]
+  }
   lassign $sram_lead_range lead_low lead_high
   # The planned lead is a slow-corner figure; the fast corner's delays are about half as long.
   set lead_figure [format "%.3f ns ahead of the flops' mean, range %.2f to %.2f at the slow corner" $lead $lead_low \

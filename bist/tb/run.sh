@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# run as: bash bist/tb/run.sh [build folder], after make bist-sources
+# run as: bash bist/tb/run.sh [build folder], after make bist-sources; ODB=.../6_final.odb runs the routed netlist
 # The sign-off runs this bench only inside coverage and mutants, so this gives its runs alone in about two minutes.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -7,11 +7,17 @@ build=$(realpath -m "${1:-$root/build/bist/tb}")
 mkdir -p "$build"
 cd "$root"
 
-# bench
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("bist/design.json"))["files"]))')
+# bench, on the RTL or, with ODB set, on the netlist of that database
+if [ -n "${ODB:-}" ]; then
+  simulation=bist_bench
+  source "$root/scripts/gate_netlist.sh"
+  design=("${cell_models[@]}" "$netlist")
+else
+  design=(tests/cells/sg13g2_slgcp_1.sv $(python3 -c 'import json; print(" ".join(json.load(open("bist/design.json"))["files"]))'))
+fi
 if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
   --x-initial unique --x-assign unique --top-module antlia_sce_bist_tb --Mdir "$build/obj" \
-  tests/cells/sg13g2_slgcp_1.sv bist/sim/sram_fault_model.v $rtl bist/tb/antlia_sce_bist_tb.sv \
+  bist/sim/sram_fault_model.v "${design[@]}" bist/tb/antlia_sce_bist_tb.sv \
   >"$build/build.log" 2>&1; then
   echo "FAIL bench not built (see $build/build.log)"
   exit 1
