@@ -131,6 +131,7 @@ release-1-4:
 	$(MAKE) bist-cases || status=1; \
 	signoff run $(BIST_CONFIG) --out build/signoff/bist -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) own-checks FINAL=$(BIST_RESULTS)/6_final.odb SIGNOFF_PARASITICS=build/signoff/bist/parasitics || status=1; \
+	ODB=$(BIST_RESULTS)/6_final.odb bash bist/tb/run.sh build/bist/tb_routed || status=1; \
 	$(MAKE) views RESULTS=$(BIST_RESULTS) SIGNOFF_RUN=build/signoff/bist VIEWS=build/views_bist OCV_DERATE=0.05 \
 		|| status=1; \
 	$(MAKE) bist-reports || status=1; \

@@ -233,3 +233,51 @@ flow's settings. The findings below changed the plan.
        theirs.
      - the floorplan check on the derivative's placed database in CI and on its final database in the own checks,
        and on release 1.1's and the grade's final databases, in one ``make signoff`` (run r21)
+
+Release 1.4
+-----------
+
+The plan for the SRAM self-test was worked through against the algorithm, the register port and the SRAM's select
+rule. The findings below changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A mask element that writes only ones under 0x5555... and then 0xAAAA... cannot show a write-mask bit stuck
+       at 1, because it rewrites a 1 onto a cell that already holds 1. The binning unit would then write pixel 0's
+       count on every increment of that word.
+     - serious
+     - Each masked write carries the complement of the stored word, under 0x5555... and then 0xAAAA..., each read
+       back (4 accesses a word), before the solid pass.
+     - the four mask runs of the BIST bench (mask bit stuck at 0 and at 1, even and odd bit), each reporting the
+       right SRAM and failing bit
+   * - B2
+     - The run enable gates only the swap, so an event taken at the edge after a start keeps ``A_MEN`` high around
+       an ``A_BIST_EN`` change, and the BIST zeroes counts whose tiles stay set in the active bitmap.
+     - serious
+     - A taken start is handled like a waiting window end: ``evt_ready`` falls, the input register and binning
+       drain, every ``A_MEN`` is low for a cycle, then ``A_BIST_EN`` rises. The BIST clears the active bitmap.
+     - ``under_events`` (start taken as an event is taken, then an empty window with threshold 0 and a case against
+       the model), with the select assertion in the SRAM wrapper live; the assertion fired and the empty window
+       failed when the drain or the bitmap clear was removed
+   * - B3
+     - With the kit's SRAM model no read ever fails, so no bench can catch a mutant in the compare or fail logic.
+     - serious
+     - The project's fault-injecting model is the SRAMs' model in ``antlia_sce_bist``, shown equal to the kit's
+       model, and the BIST bench is an extra bench of the configuration.
+     - ``make bist-model-test``; coverage and mutants of ``antlia_sce_bist`` with both benches
+   * - B4
+     - A core reset during a BIST either drops ``A_BIST_EN`` during a write or leaves it set, so the initialization
+       writes nothing and the banks keep the March background.
+     - serious
+     - ``A_BIST_EN`` and ``A_BIST_MEN`` reset asynchronously, a core reset aborts the BIST and the initialization
+       rewrites every word, and the select assertion applies outside reset.
+     - ``core_reset`` (reset about 12,000 cycles into a BIST, then a case against the model); the assertion fired
+       when the select register lost its reset

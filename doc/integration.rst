@@ -455,3 +455,32 @@ What differs from release 1.1's views:
      - the derivative's own layout, netlists and extraction
 
 As for the grade, the chip must not derate the macro's arcs again. Each input pin has an antenna diode beside it.
+
+The self-test release
+---------------------
+
+The self-test release (release 1.4) is a fourth ``antlia_sce`` with release 1.1's function at 103 MHz and a memory
+built-in self-test of its six SRAMs. It drops into the 103 MHz macro's place: the outline, pins, layers, pin order,
+supply straps and mean clock arrivals are those of release 1.1, so a chip built around release 1.1 takes it by
+swapping the views. The self-test is started and read through the register port, so the chip needs no new wire.
+``make signoff`` writes its views into ``build/views_bist``.
+
+Production test
+~~~~~~~~~~~~~~~
+
+A tester runs the self-test of every SRAM in the block through the register port, with ``clk`` at the functional
+period:
+
+#. Release ``rst_n`` and ``cfg_rst_n`` and read STATUS until bit 0 (initialized) is set, about 1,030 ``clk``
+   cycles after the core reset.
+#. Clear the run enable (CONTROL = 0) if it was set, and read STATUS until bits 1 and 2 (pass busy, clear busy)
+   are clear. No window end may wait in the input register, so stop ``evt_window_end`` words beforehand.
+#. Write 0xB1570001 to BIST_CONTROL (0x30).
+#. Read BIST_STATUS (0x31) until bit 1 (DONE) is set, after 24,582 ``clk`` cycles (0.239 ms at 9.708 ns) when no
+   event was in flight. Bit 3 (REFUSED) set means that the start was refused: go back to step 2.
+#. Bit 2 (FAIL) clear passes every SRAM. Otherwise bits 13:8 name the failing SRAMs. For each of them write its
+   number to BIST_SELECT (0x33) and read BIST_RESULT (0x34, first failing address) and BIST_BITS_LOW and
+   BIST_BITS_HIGH (0x35, 0x36, failing bits of that word) for the tester's log.
+#. Every SRAM now holds zeros, as after initialization. Load the configuration and set the run enable.
+
+A core reset at any point aborts the self-test and leaves the block as after any core reset.

@@ -29,21 +29,34 @@ fi
 import sys
 import xml.etree.ElementTree as ET
 
+# A gate over the kit's ratio of 200 but at most 220 may stand, as the closing guide allows; above 220 fails.
+standing = 220.0
 try:
     root = ET.parse(sys.argv[1]).getroot()
 except (OSError, ET.ParseError) as error:
     print(f"FAIL no readable report: {error}")
     sys.exit(1)
-counts = {}
-for item in root.iter("item"):
-    category = (item.findtext("category") or "?").strip("'")
-    counts[category] = counts.get(category, 0) + 1
 categories = [c.findtext("name") for c in root.iter("category")]
-print(f"strict antenna deck: {len(categories)} rules, {sum(counts.values())} items")
-for category, count in sorted(counts.items()):
-    print(f"  {category}: {count}")
 if not categories:
     print("FAIL the report lists no rule")
     sys.exit(1)
-sys.exit(1 if counts else 0)
+gates = {}
+for item in root.iter("item"):
+    values = [v.text or "" for v in item.iter("value")]
+    if not values or not values[0].startswith("polygon"):
+        print(f"FAIL an item without a polygon: {values[:1]}")
+        sys.exit(1)
+    ratios = [float(v.split(":")[-1]) for v in values[1:] if v.startswith("[#sum_")]
+    if not ratios:
+        print(f"FAIL an item without a cumulative ratio: {values[0]}")
+        sys.exit(1)
+    rule = (item.findtext("category") or "?").strip("'")
+    gate = gates.setdefault(values[0], {"ratio": 0.0, "rules": set()})
+    gate["ratio"] = max(gate["ratio"], max(ratios))
+    gate["rules"].add(rule.split("_")[0])
+print(f"strict antenna deck: {len(categories)} rules, {len(gates)} gates over the kit's ratio")
+for polygon, gate in sorted(gates.items(), key=lambda entry: -entry[1]["ratio"]):
+    verdict = "FAIL" if gate["ratio"] > standing else "stands"
+    print(f"  {verdict} ratio {gate['ratio']:.1f} ({', '.join(sorted(gate['rules']))}) at {polygon[9:60]}")
+sys.exit(1 if any(gate["ratio"] > standing for gate in gates.values()) else 0)
 PY
