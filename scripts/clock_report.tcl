@@ -174,19 +174,26 @@ foreach clock [all_clocks] {
   set functional_pins {}
   set bist_pins {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[[$inst getMaster] isBlock]} {
-      set pin_name [[[sta::sta_to_db_pin $pin] getMTerm] getName]
-      if {$pin_name in $sram_clock_pins} {
-        lappend sram_pins $pin
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend flop_pins $pin
+    }
+  }
+  # STA lists a gated A_BIST_CLK among no register's clock pins, so the SRAMs' pins are taken by name.
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin_name $sram_clock_pins {
+      set pin [get_pins -quiet [$inst getName]/$pin_name]
+      if {$pin eq "" || [lsearch -exact [lmap found [get_property $pin clocks] {get_name $found}] $name] < 0} {
+        continue
       }
+      lappend sram_pins $pin
       if {$pin_name eq "A_CLK"} {
         lappend functional_pins $pin
-      } elseif {$pin_name eq "A_BIST_CLK"} {
+      } else {
         dict set bist_pins [$inst getName] $pin
       }
-    } else {
-      lappend flop_pins $pin
     }
   }
   if {[llength $flop_pins] == 0} {
