@@ -17,6 +17,7 @@ units = [
     ("regfile", "register file", 0xBCBD22),
     ("cfg_port", "configuration port", 0xE377C2),
     ("sram", "SRAM wrappers", 0x000080),
+    ("bist", "BIST controller", 0xFF00FF),
     ("reset", "reset synchronizers", 0xFFD700),
     ("clock", "clock tree", 0x404040),
     ("other", "other", 0xC8C8C8),

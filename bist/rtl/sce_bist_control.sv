@@ -90,9 +90,6 @@ module sce_bist_control (
     end
   endfunction
 
-  assign kind = kind_of(element);
-  assign checkerboard = element <= 4'd6;
-  assign descending = kind == 3'd3 || kind == 3'd4;
   assign last_address = descending ? address == 10'd0 : address == 10'd1023;
   assign next_element = element + 4'd1;
   assign next_kind = kind_of(next_element);
@@ -210,9 +207,14 @@ module sce_bist_control (
   end
 
   // address walk
+  // The element's kind, background and direction are registers, loaded as the element changes, so the next
+  // address does not wait for the element's decode (run r22 missed setup by 1.16 ns on that path).
   always_ff @(posedge walk_clk) begin
     if (!running) begin
       element <= 4'd0;
+      kind <= 3'd0;
+      checkerboard <= 1'b1;
+      descending <= 1'b0;
       operation <= 2'd0;
       address <= 10'd0;
     end else if (!last_operation) begin
@@ -221,6 +223,9 @@ module sce_bist_control (
       operation <= 2'd0;
       if (last_address) begin
         element <= next_element;
+        kind <= next_kind;
+        checkerboard <= next_element <= 4'd6;
+        descending <= next_kind == 3'd3 || next_kind == 3'd4;
         address <= next_kind == 3'd3 || next_kind == 3'd4 ? 10'd1023 : 10'd0;
       end else begin
         address <= descending ? address - 10'd1 : address + 10'd1;
