@@ -1,6 +1,40 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 adds a memory built-in self-test of the six SRAMs to release 1.1 at 103 MHz, started and read through the
+register port, as a drop-in for release 1.1 in the same chip. Outside a BIST its function and every cycle count are
+release 1.1's, and the locked testbench passes unchanged on it. Releases 1.0 to 1.3 are unchanged and are rebuilt
+and signed off by the same ``make signoff``. The release has its own sign-off configuration
+(``signoff/antlia_sce_bist.toml``) with the specification's limits for it, and ``[frozen]`` from release 1.1's final
+database holds its ports, pins, pin order and outline.
+
+What the release adds (Antlia-SCE specification, SRAM built-in self-test; interface, BIST registers):
+
+* A controller (``u_bist``) beside the register file and one collar per SRAM wrapper, which drives the SRAM's BIST
+  port from registers in the strip along the SRAM's pin edge and compares the read words locally. ``A_BIST_CLK`` is
+  ``clk`` through a clock gate that is open only while the BIST port is selected.
+* March C- on a checkerboard and on the solid background with a write-mask element between them, all six SRAMs in
+  parallel in 24,582 ``clk`` cycles (0.239 ms). Each SRAM reports a fail flag, its first failing address and that
+  word's failing bits.
+* Registers at 0x30 to 0x36, a keyed start that is refused unless the core is idle, and a drain of the event input
+  and binning before the BIST port is selected. The BIST clears the counts, membranes and the active bitmap. A core
+  reset aborts it.
+* The project's own fault-injecting SRAM model is the SRAMs' model of the sign-off configuration, and the BIST
+  testbench is its extra bench.
+
+Flow changes, on the grade's flow at release 1.1's period:
+
+* The wrappers go into strips along their SRAMs' pin edges and the controller beside the register file. The regions
+  stand down during timing-driven global placement, whose repair crashed with them (RSZ-2008), and the placer's
+  cells are moved into them after it (run r22).
+* Each BIST clock gate hangs on the tree branch of its SRAM's ``A_CLK``, so that both clock pins of an SRAM see
+  about the same arrival.
+* The flow's timing report reads the sign-off's case analysis (``scan_en`` and ``test_mode`` at 0), which was the
+  cause of its difference to the sign-off's setup figure in release 1.3 (run r22).
+
 Release 1.3
 -----------
 

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one flow run of the full design, at 9.708 ns up to r16 and for the 103 MHz macro, at 8.696 ns for the
-115 MHz grade from r17 on, and at 9.708 ns in the compact outline for the derivative from r20 on. Timing is at the
+115 MHz grade from r17 on, and at 9.708 ns in the compact outline for the derivative from r20 on, and for the self-test release from r22 on. Timing is at the
 slow corner with 5% derates and 0.3 ns of setup uncertainty. A figure marked sign-off comes from ``signoff run`` on that run's database, one marked flow from
 the flow's own final report. Overflow is the global router's total, DRC the detailed router's final count and the
 deck's markers, and area the standard-cell area.
@@ -233,3 +233,13 @@ deck's markers, and area the standard-cell area.
      - 0 router, 0 deck
      - 538,801 (derivative)
      - r21_release_1_3.rst
+   * - r22
+     - ccf2d89 (RTL), 6a6c8ed (flow)
+     - first layout of the self-test release: GDS and sign-off, which failed setup in the controller
+     - -1.156 (sign-off)
+     - -3.30 (sign-off)
+     - +0.038 (sign-off, fast)
+     - 0
+     - 0 router
+     - 623,551
+     - r22_bist_trial.rst

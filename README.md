@@ -5,7 +5,8 @@ Antlia-SCE is the spike-count convolution engine of an event-vision processor: t
 3x3, stride-2 kernel for eight channels, and integrates the sums into integrate-and-fire neurons whose spikes leave on
 a stream. It is one flat hard macro, `antlia_sce`, on IHP SG13G2 with six 1024x64 SRAMs, built as three hard macros
 with the same function: 103 MHz (release 1.1), the 115 MHz grade with release 1.1's pins and outline (release 1.2),
-and the compact derivative at 103 MHz in a lower outline (release 1.3).
+and the compact derivative at 103 MHz in a lower outline (release 1.3). Release 1.4, release 1.1 with a built-in
+self-test of the six SRAMs, is in progress and not signed off.
 
 ![Routed layout of release 1.1, run r15](doc/antlia_sce_layout.png)
 
@@ -24,6 +25,11 @@ end beside the spike pins, and its event input's first register at the west edge
 The compact derivative of run r21 keeps the width, the SRAM rows and the south pins, and gives up 412 um of height:
 its band between the SRAM rows is 438 um high against 850 um.
 
+![Routed layout of the self-test release's first trial, run r22](doc/antlia_sce_bist_layout.png)
+
+The self-test release's trial of run r22 keeps release 1.1's outline, SRAM rows and pins. Each SRAM's wrapper with its
+collar (navy) stands in the strip along its pin edge, and the BIST controller (magenta) beside the register file.
+
 ## Status
 
 All three macros are signed off. Run r21, `make signoff` on a fresh clone of commit 1e5ddc6 beside the locked limits
@@ -39,6 +45,37 @@ the lock compared. Every own check passed on release 1.1's database and on the g
 grade's database, and failed on release 1.1's through a fault of the views script (an empty `OCV_DERATE` taken as
 set), which commit fce8598 corrects; `make views` at that commit on run r19's release 1.1 database then passed, with
 views identical to run r16's but for the dates in the GDS and SPEF headers. `signoff/pending` is empty.
+
+### Release 1.4, the SRAM self-test (in progress, not signed off)
+
+Release 1.4 adds a memory built-in self-test of the six SRAMs to release 1.1 at 103 MHz, reached through the
+register port, as a drop-in for release 1.1 (specification, SRAM built-in self-test; interface, BIST registers). Its
+configuration is `signoff/antlia_sce_bist.toml`. The RTL, the project's fault-injecting SRAM model, the BIST bench,
+the flow and the release targets are in place, and one trial layout (run r22, RTL of commit ccf2d89, flow of 6a6c8ed)
+went through sign-off. That trial is not signed off: it missed setup on a path of the controller, which commit
+6b0a75d corrects in the RTL, and its mean `clk` arrival missed release 1.1's by 77 ps at the slow corner. No
+`make signoff` of this release has run yet. The figures below are r22's.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Function, locked testbench | unchanged, bit and cycle exact | 16 of 16 bench items on the RTL, 24 of 24 gate-level runs on the synthesized and routed netlists | sign-off, r22 |
+| BIST bench, twelve runs | pass on RTL and routed netlist | 12 of 12 on the RTL and 12 of 12 on the routed netlist | `bist/tb/run.sh`, r22 at 6b0a75d (RTL) and on r22's database |
+| BIST time | <= 30,000 `clk` cycles | 24,582 (0.239 ms), 24,587 with an event in flight at the start | BIST bench, `FIGURE bist_cycles` |
+| Model equal to the kit's | equal outputs | 3 x 200,000 random cycles equal; each fault class changes the output | `make bist-model-test` |
+| Planted faults | each caught | compare bit: 2 of 12 runs fail; background bit: 4 of 12 runs fail | BIST bench on the patched RTL |
+| Setup at the slow corner, 9.708 ns | WNS >= 0 | -1.156 ns, `u_bist.element[0]` to `u_bist.address[9]` (5 endpoints, RTL corrected since) | sign-off, r22 |
+| Placed setup | within 5% of the period (-0.485 ns) | +1.033 ns | grade timing report with the sign-off's case analysis, r22 |
+| Global route | no overflow, clean pin edges | 0 overflow on every layer; strips 49 to 60% on Metal2, 67 to 80% on Metal3, no gcell over 100% | r22, `runs/r22/congestion_map.png` |
+| Mean clock arrival | within 50 ps of release 1.1's | `clk` +0.077 ns slow (miss), +0.030 ns fast; `cfg_clk` -0.003 / -0.007 ns | own clock report, r22 |
+| Clock insertion and skew, `A_BIST_CLK` included | <= 2.7 ns, <= 0.6 ns | 2.549 ns, 0.542 ns; `A_BIST_CLK` within 0.090 ns of `A_CLK` at every SRAM | the same |
+| Ten least hold endpoints | named with cause | all SRAM inputs, 0.038 to 0.075 ns fast: count banks' A_BM, membrane A_DIN, and A_BIST_ADDR of three collars | `compact/hold_report.tcl`, r22 |
+| Size | <= 64,000 cells | 27,327 logic cells at synthesis (release 1.1: 24,882) | sign-off, r22 |
+| Scan | eight chains within 10% | 550 or 551 registers each, shift simulation passes in all eight | own checks, r22 |
+
+Open: the controller's setup (RTL corrected, no layout yet), the slow-corner mean `clk` arrival (the tree's latest
+register came 0.08 ns later than in release 1.0's tree, and the root trim had no larger cell left), the release run
+with `make signoff`, the views and the release notes' final figures. The review findings of release 1.3: (a) is
+traced (runs/r22_bist_trial.rst), (b) is in the release targets, (c) ran on release 1.0's GDS only.
 
 ### Release 1.1, the 103 MHz macro
 
