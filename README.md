@@ -211,8 +211,8 @@ Open items and known limits:
 * The derivative's west pins stand 253.26 um lower than release 1.1's; it is not a drop-in for the 103 MHz macro.
 * The strict antenna deck of the closing guide was not run on the derivative's GDS; the sign-off's antenna check
   passed.
-* No SRAM built-in self-test controller and no at-speed test are part of any of the macros. The SRAMs' test pins are
-  tied.
+* Releases 1.0 to 1.3 have no SRAM built-in self-test and no at-speed test; their SRAMs' test pins are tied.
+  Release 1.4 adds the self-test and is not signed off yet (above).
 * The release notes list the remaining known limits.
 
 The run records are in [runs/](runs/runs.rst).
@@ -233,15 +233,16 @@ period, the 1.0 flow through global placement, `signoff run --early` on the plac
 `scripts/check_floorplan.tcl`, which holds the placed design and the flow's settings to the floorplan and scan
 targets, the grade's flow through global placement with `signoff run --early` on its placed database, and the
 compact derivative's lock, design and bench, its flow through global placement, `signoff run --early` and the floorplan
-check with its own settings on its placed database. CI at commit 1e5ddc6 took 20 minutes 26 seconds on a loaded
-machine. Other targets:
+check with its own settings on its placed database, and for release 1.4 the SRAM model's equality test, lock,
+design and bench of `signoff/antlia_sce_bist.toml` and the twelve runs of the BIST bench (`make bist-function`). CI
+at commit 1e5ddc6, before release 1.4's share, took 20 minutes 26 seconds on a loaded machine. Other targets:
 
 | Target | Does |
 |---|---|
 | `make test` | model self-test, lock, design, bench, coverage and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `place_repair_timing`, `cts`, `route`, `finish` | the flow stages, into `build/flow` |
-| `make signoff` | the 1.0 flow beside the grade's and then the derivative's flow, sign-off of 1.0, the ECO and its sign-off, the grade's and the derivative's sign-offs, and the project's own checks and hand-off views of release 1.1's, the grade's and the derivative's databases |
+| `make signoff` | the 1.0 flow beside the grade's and then the derivative's flow, release 1.4's flow, sign-off of 1.0, the ECO and its sign-off, the grade's, the derivative's and release 1.4's sign-offs, and the project's own checks and hand-off views of release 1.1's, the grade's, the derivative's and release 1.4's databases |
 | `make eco-sources` | the patched copy of the frozen sources in `build/eco/src` |
 | `make eco-test` | model self-test, lock, design, bench, coverage and mutants of the patched copy |
 | `make eco` | the ECO on the routed 1.0 database, from the patch to the GDS, into `build/eco/flow` |
@@ -250,6 +251,8 @@ machine. Other targets:
 | `make g115-sources`, `g115-test`, `g115-place`, `g115-finish` | the grade's staged sources in `build/g115/src`, its function groups, and its flow into `build/g115/flow` |
 | `make g115-signoff` | the grade's sign-off into `build/signoff/g115` |
 | `make compact-finish`, `compact-function`, `compact-early`, `compact-check-floorplan` | the derivative's flow into `build/compact/flow`, its lock, design and bench, its early run and floorplan check on the placed database |
+| `make bist-sources`, `bist-function`, `bist-test`, `bist-model-test` | release 1.4's staged sources in `build/bist/src`, CI's share, the function groups with both benches, and the SRAM model's equality test |
+| `make bist-place`, `bist-grt`, `bist-finish`, `bist-signoff`, `bist-reports`, `release-1-4` | release 1.4's flow into `build/bist/flow`, its sign-off, its reports (timing, hold, congestion map, layout picture, strict antenna deck) and the whole release with own checks, the BIST bench on the routed netlist and views |
 | `make compact-reports` | the derivative's placed and signed-off timing, least hold endpoints and layout picture into `build/compact/reports` |
 
 ## Contents
@@ -258,6 +261,7 @@ machine. Other targets:
 |---|---|
 | `rtl/` | the RTL of release 1.0, one module per file, frozen |
 | `eco/` | the patch of release 1.1 to the frozen sources, its generated layout commands and their generator, and the ECO stage |
+| `bist/` | release 1.4: the patch to release 1.1's sources and the new modules, the fault-injecting SRAM model and its equality test, the BIST bench and its runner, planted faults, the flow settings and hooks, and its design description |
 | `compact/` | the compact derivative's flow settings and hooks (outline, pins, fixed-filler strips, SRAM-input drivers, setup ECO after routing), its design description, floorplan-check settings and reports |
 | `grade115/` | the 115 MHz grade's flow settings and hooks, its design description, release 1.1's pin list (written by `grade115/write_pins.tcl`) and its timing report |
 | `tb/`, `tests/` | the self-checking testbench, its case generator and cases, the scan and reset benches |
@@ -265,6 +269,6 @@ machine. Other targets:
 | `constraints/` | `func.sdc` and `shift.sdc`, and the grade's `func_115.sdc` |
 | `flow/` | the flow settings and its Tcl hooks by stage |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | the sign-off configurations of 1.0, the ECO and the grade, their shared part, the specification's limits and the open items |
+| `signoff/` | the sign-off configurations of 1.0, the ECO, the grade, the derivative and release 1.4, their shared part, the specification's limits and the open items |
 | `doc/` | the specification, the interface, the design review, verification, integration notes and release notes |
 | `runs/` | the runs table and run records |
