@@ -107,11 +107,46 @@ extraction could not bring ``clk`` back::
 ``signoff run signoff/antlia_sce_bist.toml`` (without ``--record``) on the routed database: every group that had
 finished when this record was written passed (lock, design, bench 16 of 16, gatesim 24 of 24, coverage, mutants,
 size, structure, placement, parasitics, electrical 19 of 19, antenna, corners, equiv, crossings, grid, constrained,
-clocks, exceptions, sdc, frozen 4 of 4, macros, power, routing, rtl, ir, lvs) but one::
+clocks, exceptions, sdc, frozen 4 of 4, macros, power, routing, rtl, ir, lvs, drc) but slack and goals::
 
     FAIL  slack  38 of 39 items passed
           fail setup/func/slow_1p08V_125C: -1.1557 ns (at least 0), u_bist.element[0]$_SDFFE_PN0P_/Q to
           u_bist.address[9]$_SDFFE_PN0P_/D; 5 of 10628 endpoints miss, by 3.298 ns in all
+
+The goals check failed on power, and DRC passed its three decks::
+
+    FAIL  goals  3 of 4 items passed
+          fail power_mw: 50.625 (at most 50.3)
+
+Summed by kind from the sign-off's per-instance power (``power/instances.tsv``), against release 1.0's of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW at the workload
+     - release 1.0, r22
+     - release 1.4 trial, r22
+   * - SRAMs
+     - 31.288
+     - 31.289
+   * - clock buffers (``clk*``)
+     - 9.099
+     - 9.994
+   * - collars, controller
+     - none
+     - 0.168, 0.005
+   * - hold buffers
+     - 0.045
+     - 0.067
+   * - other cells
+     - 8.871
+     - 9.103
+   * - total
+     - 49.303
+     - 50.625
+
+The idle self-test logic itself takes 0.17 mW; the clock tree that now also reaches the collars' clock gates and
+registers in the six strips takes 0.9 mW more, which is the same tree whose mean arrival came late (below).
 
 The failing path runs 9.45 ns through 24 cells: the element number's decode into the element's kind, its direction,
 the end-of-sweep compare and the next address. At placement it had more than 1 ns of slack; the controller's cells

@@ -9,8 +9,9 @@ if [ $# -ne 2 ]; then
   echo "usage: $0 GDS OUT_DIR" >&2
   exit 2
 fi
-gds=$1
-out=$2
+# The deck resolves relative paths against its own folder, so both are made absolute.
+gds=$(realpath -m "$1")
+out=$(realpath -m "$2")
 test -s "$gds" || { echo "FAIL no GDS $gds"; exit 1; }
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 mkdir -p "$out"
