@@ -392,7 +392,8 @@ Assertions are not part of the netlist, so the gate-level runs do not check the 
 
 The configuration plants two faults in the collar. A compare bit stuck at equal (bit 13) is caught by the stuck-at
 run, and the odd bits of the background register stuck at 0 by the transition, aliasing and mask runs. Each was
-seen to fail the BIST bench's runs on the RTL (2 and 4 of 12 runs), and sign-off's faults check repeats them.
+seen to fail the BIST bench's runs on the RTL (2 and 4 of 12 runs). The sign-off's faults check repeats them with
+the bench's own runner, because inside coverage a failing run counts as an error and not as a failed item.
 
 Not covered here
 ----------------

@@ -113,6 +113,15 @@ clocks, exceptions, sdc, frozen 4 of 4, macros, power, routing, rtl, ir, lvs, dr
           fail setup/func/slow_1p08V_125C: -1.1557 ns (at least 0), u_bist.element[0]$_SDFFE_PN0P_/Q to
           u_bist.address[9]$_SDFFE_PN0P_/D; 5 of 10628 endpoints miss, by 3.298 ns in all
 
+The run ended ``SIGNOFF FAIL`` with 28 groups passed and slack, goals, faults and record failed. The record had no
+row yet (``--record`` was left off for a trial). The faults check found both planted faults caught by a failing
+BIST run, but judged coverage, in which a failing run is an error and not a failed item, so it counted neither::
+
+    fail stuck_compare_bit: no item of coverage went from pass to fail (error run: run test=fault,sram_fault=stuck1,...
+         BENCH FAIL fault: after a BIST with a fault: register 31 reads 00000002
+
+The configuration now judges each planted fault by the BIST bench's own runner (``command`` and ``says``).
+
 The goals check failed on power, and DRC passed its three decks::
 
     FAIL  goals  3 of 4 items passed

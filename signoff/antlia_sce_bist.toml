@@ -58,13 +58,17 @@ plusargs = [
   "+test=fault +sram_fault=mask1 +sram_macro=u_membrane_bank2 +sram_address=0 +sram_bit=11 +expect_macro=4 +expect_address=0 +expect_bits_low=00000800 +expect_bits_high=0",
 ]
 
-# faults planted in the self-test logic; the BIST bench runs inside coverage, whose runs must all pass
+# faults planted in the self-test logic
+# The sign-off runs the BIST bench only inside coverage and mutants, where a failing run is an error rather than a
+# failed item, so each fault is judged by the bench's own runner, which fails and prints the bench's failure.
 [[fault]]
 patch = "bist/faults/stuck_compare_bit.patch"
 build = "make bist-sources"
-fails = "coverage"
+command = "bash bist/tb/run.sh build/bist/tb_fault"
+says = "BENCH FAIL"
 
 [[fault]]
 patch = "bist/faults/stuck_background_bit.patch"
 build = "make bist-sources"
-fails = "coverage"
+command = "bash bist/tb/run.sh build/bist/tb_fault"
+says = "BENCH FAIL"
