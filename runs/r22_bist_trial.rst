@@ -211,3 +211,9 @@ Strict antenna deck
 of this run it took 19 minutes and found 8 gate polygons of 4 nets over the kit's ratio of 200, two of them at 226.9
 inside membrane bank 0's pin row, over the 220 that the guide lets stand, so the script failed, as it must on such an
 input.
+
+On this run's self-test GDS the same deck took 20 minutes and failed (``runs/r22/strict_antenna.txt``): 10 gate
+polygons of 5 nets over 200, two nets at 254.3 and 239.8 on SRAM input gates inside count bank 0 at x 400 to 402 um,
+in the middle of its pin row where the BIST port's control and address pins stand, and three nets between 200.0 and
+209.7 that may stand. The nets were not traced to their pins in this session. The next layout needs a diode at those
+SRAM inputs, as the closing guide gives for a block's inputs.

@@ -70,14 +70,16 @@ went through sign-off. That trial is not signed off: it missed setup on a path o
 | Clock insertion and skew, `A_BIST_CLK` included | <= 2.7 ns, <= 0.6 ns | 2.549 ns, 0.542 ns; `A_BIST_CLK` within 0.090 ns of `A_CLK` at every SRAM | the same |
 | Ten least hold endpoints | named with cause | all SRAM inputs, 0.038 to 0.075 ns fast: count banks' A_BM, membrane A_DIN, and A_BIST_ADDR of three collars | `compact/hold_report.tcl`, r22 |
 | Size | <= 64,000 cells | 27,327 logic cells at synthesis (release 1.1: 24,882) | sign-off, r22 |
+| Strict antenna deck | ratio <= 220 | fails: two nets at 254.3 and 239.8 on count bank 0's inputs near its BIST pins, three at 200.0 to 209.7 | `scripts/strict_antenna.sh` on r22's GDS |
 | Power at the workload | <= 50.3 mW | 50.625 mW (miss): clock buffers 9.99 mW against 9.10 in release 1.0's tree of r22, collars and controller 0.17 mW, SRAMs 31.29 mW | sign-off, r22 |
 | Scan | eight chains within 10% | 550 or 551 registers each, shift simulation passes in all eight | own checks, r22 |
 
 Open: the controller's setup (RTL corrected, no layout yet), the power goal and the slow-corner mean `clk` arrival,
 which both come with the larger clock tree to the strips (the tree's latest
 register came 0.08 ns later than in release 1.0's tree, and the root trim had no larger cell left), the release run
-with `make signoff`, the views and the release notes' final figures. The review findings of release 1.3: (a) is
-traced (runs/r22_bist_trial.rst), (b) is in the release targets, (c) ran on release 1.0's GDS only.
+with `make signoff`, two antenna ratios over 220 at count bank 0's inputs, the views and the release notes' final
+figures. The review findings of release 1.3: (a) is
+traced (runs/r22_bist_trial.rst), (b) is in the release targets, (c) ran on release 1.0's and r22's GDS but not yet on the derivative's.
 
 ### Release 1.1, the 103 MHz macro
 
