@@ -68,21 +68,21 @@ views:
 # compact derivative, the self-test release, and the own checks and views of release 1.1's, the grade's, the
 # derivative's and the self-test release's databases; a failure is reported after all parts have run
 # The thread counts are pinned, because the flow repeats exactly only at a fixed count: release 1.0's flow at 8 threads
-# and the grade's at 6 side by side, then the self-test release's at 6 beside release 1.0's sign-off and the ECO (4),
-# and the derivative's at 6 once the grade's is done. The grade's, the derivative's and the self-test release's
-# sign-offs need release 1.1's final database for [frozen], so they start after the ECO, beside release 1.1's
-# sign-off, at 4 jobs each. Side logs: build/g115/flow.log, build/compact/flow.log, build/bist/flow.log and
-# build/*/release.log.
+# and the self-test release's at 6 side by side, since the latter is the longest; then the grade's flow and after
+# it the derivative's at 6 beside release 1.0's sign-off and the ECO (4). The grade's, the derivative's and the
+# self-test release's sign-offs need release 1.1's final database for [frozen], so they start after the ECO, beside
+# release 1.1's sign-off, at 4 jobs each. Side logs: build/g115/flow.log, build/compact/flow.log, build/bist/flow.log
+# and build/*/release.log.
 ECO_FINAL = $(ECO_RESULTS)/6_final.odb
 signoff:
 	mkdir -p build/g115 build/compact build/bist
 	status=0; \
+	( $(MAKE) bist-finish BIST_CORES=6 >build/bist/flow.log 2>&1; echo $$? >build/bist/flow.status ) & \
+	bist=$$!; \
+	$(MAKE) finish FLOW_CORES=8 || status=1; \
 	( $(MAKE) g115-finish G115_CORES=6 >build/g115/flow.log 2>&1; echo $$? >build/g115/flow.status; \
 	  $(MAKE) compact-finish COMPACT_CORES=6 >build/compact/flow.log 2>&1; echo $$? >build/compact/flow.status ) & \
 	flows=$$!; \
-	$(MAKE) finish FLOW_CORES=8 || status=1; \
-	( $(MAKE) bist-finish BIST_CORES=6 >build/bist/flow.log 2>&1; echo $$? >build/bist/flow.status ) & \
-	bist=$$!; \
 	$(MAKE) release-1-0 || status=1; \
 	$(MAKE) eco || status=1; \
 	wait $$flows $$bist; \

@@ -67,6 +67,9 @@ compact-reports:
 		>build/compact/reports/timing_placed.txt
 	ODB=$(COMPACT_RESULTS)/6_final.odb SPEF=$(COMPACT_SIGNOFF)/parasitics/slow_1p08V_125C.spef SDC=compact/ocv.sdc \
 		openroad -exit -no_init grade115/timing_report.tcl >build/compact/reports/timing_signoff.txt
+	# review finding a of release 1.3: the same report with the sign-off's functional-mode case analysis
+	ODB=$(COMPACT_RESULTS)/6_final.odb SPEF=$(COMPACT_SIGNOFF)/parasitics/slow_1p08V_125C.spef SDC=bist/ocv.sdc \
+		openroad -exit -no_init grade115/timing_report.tcl >build/compact/reports/timing_signoff_func.txt
 	ODB=$(COMPACT_RESULTS)/6_final.odb SPEF=$(COMPACT_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
 		SDC=$(COMPACT_SIGNOFF)/timing/func/fast_1p32V_m40C/effective.sdc \
 		openroad -exit -no_init compact/hold_report.tcl >build/compact/reports/hold_signoff.txt

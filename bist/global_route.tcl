@@ -1,0 +1,50 @@
+# before global routing: the grade's input buffers and pin diodes, then a diode beside every SRAM data input
+source $::env(GRADE_SCRIPTS)/global_route.tcl
+
+# antenna diodes at the SRAM inputs
+# The flow's antenna check passed run r22's routed self-test layout, but the closing guide's stricter deck found
+# gate ratios of 254.3 and 239.8 (against the 220 that may stand) on count bank 0's address inputs, whose nets have
+# neither the longest wires nor anything else that singles them out before routing; release 1.0's GDS has two at
+# 226.9 inside membrane bank 0's pin row. As the closing guide gives for a hardened block, each SRAM input gets an
+# sg13g2_antennanp beside its pin, outside the macro. Clock pins and tied pins get none.
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster sg13g2_antennanp]
+set height [$master getHeight]
+set width [$master getWidth]
+set sram_diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set net [$iterm getNet]
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT" || $net eq "NULL" ||
+        [$net getSigType] eq "CLOCK" || [$mterm getName] in {A_CLK A_BIST_CLK}} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+    # outside the macro, on the side of its pin edge
+    if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
+      set y [expr {[$macro yMin] - $height}]
+    } else {
+      set y [$macro yMax]
+    }
+    set name sram_diode_[regsub -all {[].[]} [$inst getName]_[$mterm getName] _]
+    set diode [odb::dbInst_create $block $master $name]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr sram_diodes
+  }
+}
+global_connect
+detailed_placement
+check_placement
+puts "antenna diodes: $sram_diodes SRAM inputs"
