@@ -32,9 +32,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(BIST_ROOT)/global_route.tcl
 # root trim already at its largest cells. The trunk from the pin to the tap ran in four sg13g2_buf_16 stages of
 # 0.147 ns each; at 600 um spacing it runs in three, which moves every arrival by the same amount.
 export CLOCK_TRUNK_SPACING = 600
-# The balance step's smallest delay cell, an sg13g2_buf_8, drives a single clock pin. r22 had 328 of them at 5.5 uW
-# each, 1.8 of the tree's 10.0 mW, and its power missed the goal by 0.33 mW. An sg13g2_buf_2 gives the same delay
-# into a single pin (0.156 against 0.152 ns into 3 fF, 0.187 against 0.160 into 16 fF, slow corner) for a quarter
-# of the internal energy and a third of the input capacitance.
-export CLOCK_DELAY_CELLS = sg13g2_dlygate4sd3_1 0.59 0.71 sg13g2_dlygate4sd2_1 0.30 0.41 \
-	sg13g2_dlygate4sd1_1 0.22 0.33 sg13g2_buf_2 0.13 0.16
+# The balance step's smallest delay cell: an sg13g2_buf_2 in place of an sg13g2_buf_8 (bist/cts.tcl), with its
+# slow-corner delays into an SRAM clock pin and into a tree buffer's input.
+export POST_CTS_TCL = $(BIST_ROOT)/cts.tcl
+export CLOCK_SMALL_DELAY_CELL = sg13g2_buf_2 0.13 0.16
