@@ -243,3 +243,14 @@ deck's markers, and area the standard-cell area.
      - 0 router
      - 623,551
      - r22_bist_trial.rst
+   * - r23
+     - 6b0a75d (RTL), 7de13e8 (flow)
+     - trial of the self-test release to global route with the shorter trunk, lighter delay cells and SRAM-input
+       diodes; tree-stage attempts on r22's placement
+     - +0.415 (global route, placement estimate, propagated clocks)
+     - 0.00 (same)
+     - +0.084 (same)
+     - 0
+     - not run
+     - 629,167 (global route)
+     - r23_bist_tree.rst
