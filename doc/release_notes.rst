@@ -34,6 +34,13 @@ Flow changes, on the grade's flow at release 1.1's period:
   about the same arrival.
 * The flow's timing report reads the sign-off's case analysis (``scan_en`` and ``test_mode`` at 0), which was the
   cause of its difference to the sign-off's setup figure in release 1.3 (run r22).
+* The clock trunk from the pin to the tap runs in three stages at 600 um spacing in place of four at 400 um, and the
+  balance step's smallest delay cell is an ``sg13g2_buf_2`` in place of an ``sg13g2_buf_8``, through a copy of the
+  locked balance script that differs in that line only (run r23: r22's tree came 0.08 ns late at its latest
+  register, and its 328 single-pin ``sg13g2_buf_8`` delay cells took 1.8 mW).
+* Before global routing an ``sg13g2_antennanp`` stands beside each SRAM data input, 1,698 in all, as the closing
+  guide gives for a hardened block's inputs (run r23: the strict antenna deck marked two of count bank 0's address
+  nets in r22's GDS at 254.3 and 239.8).
 
 Release 1.3
 -----------

@@ -254,3 +254,14 @@ deck's markers, and area the standard-cell area.
      - not run
      - 629,167 (global route)
      - r23_bist_tree.rst
+   * - r24
+     - 7de13e8
+     - release run, not finished at the landing: release 1.0 SIGNOFF PASS; the grade's and the ECO's GDS; the
+       self-test release's routing repair after detailed routing not converged (15 violations)
+     - not read (functional)
+     - not read
+     - not read
+     - 0 (self-test release)
+     - 15 router (self-test release, in progress)
+     - not read
+     - r24_release_1_4.rst

@@ -1,0 +1,67 @@
+r24: release run of release 1.4 (not finished when this session landed)
+=========================================================================
+
+r24 is ``make signoff`` on a fresh clone of commit 7de13e8 in ``/work/rel23``, with the locked files copied beside it
+(no file changed), an empty build folder linked under ``/var/cache`` and the thread counts that the Makefile pins:
+the self-test release's flow at 6 threads beside release 1.0's at 8, then the grade's and the derivative's flows at 6
+beside release 1.0's sign-off and the ECO. It started at 23:32 UTC. An attempt of the same run at commit 310331d
+was stopped after a minute, because that commit had changed a locked flow script (``flow/clock_tree_repair.tcl``);
+commit 7de13e8 restores the locked text.
+
+State at 03:35 UTC, when this record was written for the session's landing; the run was still going:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Times (UTC)
+     - State
+   * - release 1.0's flow, 8 threads
+     - 23:32 to 00:53
+     - GDS written
+   * - release 1.0's sign-off
+     - to 01:51
+     - ``SIGNOFF PASS antlia_sce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``
+   * - the ECO of release 1.1
+     - to 02:15
+     - GDS written; its sign-off waits for the flows
+   * - the grade's flow, 6 threads
+     - 00:53 to 02:23
+     - GDS written
+   * - the derivative's flow, 6 threads
+     - from 02:23
+     - detailed routing
+   * - the self-test release's flow, 6 threads
+     - from 23:32
+     - routing repair after detailed routing, not converged (below)
+   * - sign-offs of releases 1.1 to 1.4, own checks, views, reports
+     - not started
+     - ``make signoff`` starts them when every flow has ended
+
+The self-test release's flow
+----------------------------
+
+Synthesis, placement, tree and global routing gave run r23's trial figures to the picosecond (placement 23:33 to
+23:43, tree to 23:51, global route to 00:02): placed setup +0.382 ns, ``clk`` mean on the tree stage's estimate
++0.014 and +0.010 ns from release 1.1's, no overflow on any layer.
+
+Detailed routing took two hours (00:02 to 02:04): the first routing ended at no violation, and the flow's antenna
+repair then needed six more routings (123, 26, 2, 1, 1 and 0 diodes added). The repair after routing
+(``flow/route_repair.tcl`` through the grade's hook) then found 39 slew and 14 fanout violations, inserted 64 buffers
+in 53 nets and routed 115 nets again; r22's layout, without the SRAM-input diodes, had 2 slew and 13 fanout
+violations there and routed 36 nets again. That routing left 13 antenna violations, the repair added 24 diodes,
+and the routing after it stood at 15 violations (shorts and one spacing on Metal4 and Metal5) through its stubborn
+iterations, the last of them over 17 minutes long at 03:31. The flow's own report at that point read
+``worst slack max -1.53`` on the flow's constraints, which leave ``scan_en`` free; the functional figure with the
+sign-off's case analysis was not read.
+
+The likely cause of the extra slew violations is the 1,698 SRAM-input diodes of run r23, which stand up to 105 um
+from their pins and add wire to nets that the tree stage's repair had already sized; nothing repairs those nets
+between the diodes and global routing. This was not traced net by net before the landing.
+
+Not run in r24 by the landing: the sign-offs of releases 1.1 to 1.4, every own check, ``make views``, the strict
+antenna deck on the derivative's and this release's GDS, the BIST bench on this release's routed netlist, and the
+congestion maps of the grade's and the derivative's global routes (they come with their release targets). A script
+(``/var/cache/antlia/pre_bist.sh``, outside the repository) was set to run the self-test release's sign-off,
+strict antenna deck, reports and own checks in ``build/signoff/bist_pre`` as soon as its flow ends, so that the figures
+come before the release targets repeat them on the same database; none had run by the landing.

@@ -51,10 +51,19 @@ views identical to run r16's but for the dates in the GDS and SPEF headers. `sig
 Release 1.4 adds a memory built-in self-test of the six SRAMs to release 1.1 at 103 MHz, reached through the
 register port, as a drop-in for release 1.1 (specification, SRAM built-in self-test; interface, BIST registers). Its
 configuration is `signoff/antlia_sce_bist.toml`. The RTL, the project's fault-injecting SRAM model, the BIST bench,
-the flow and the release targets are in place, and one trial layout (run r22, RTL of commit ccf2d89, flow of 6a6c8ed)
-went through sign-off. That trial is not signed off: it missed setup on a path of the controller, which commit
-6b0a75d corrects in the RTL, and its mean `clk` arrival missed release 1.1's by 77 ps at the slow corner. No
-`make signoff` of this release has run yet. The figures below are r22's.
+the flow and the release targets are in place. It is not signed off:
+
+* Run r22 (RTL of commit ccf2d89, flow of 6a6c8ed) went through sign-off and missed setup on a controller path, which
+  commit 6b0a75d corrects in the RTL, the power goal and the slow-corner mean `clk` arrival.
+* Run r23 traced the late tree and its power to a later latest register and 328 `sg13g2_buf_8` delay cells, and took
+  the corrected RTL with a three-stage trunk, `sg13g2_buf_2` delay cells and a diode at every SRAM input to global
+  routing (runs/r23_bist_tree.rst).
+* Run r24, `make signoff` on a fresh clone of commit 7de13e8, had not ended when this was written: release 1.0 passed
+  its sign-off again, and the self-test release's flow was in its repair after detailed routing, whose routing had not
+  converged after an hour and a half (runs/r24_release_1_4.rst). No sign-off of this release's routed layout with
+  these changes exists yet.
+
+The figures below are r22's unless the source names r23.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -64,22 +73,23 @@ went through sign-off. That trial is not signed off: it missed setup on a path o
 | Model equal to the kit's | equal outputs | 3 x 200,000 random cycles equal; each fault class changes the output | `make bist-model-test` |
 | Planted faults | each caught | compare bit: 2 of 12 runs fail; background bit: 4 of 12 runs fail | BIST bench on the patched RTL |
 | Setup at the slow corner, 9.708 ns | WNS >= 0 | -1.156 ns, `u_bist.element[0]` to `u_bist.address[9]` (5 endpoints, RTL corrected since) | sign-off, r22 |
-| Placed setup | within 5% of the period (-0.485 ns) | +1.033 ns | grade timing report with the sign-off's case analysis, r22 |
-| Global route | no overflow, clean pin edges | 0 overflow on every layer; strips 49 to 60% on Metal2, 67 to 80% on Metal3, no gcell over 100% | r22, `runs/r22/congestion_map.png` |
-| Mean clock arrival | within 50 ps of release 1.1's | `clk` +0.077 ns slow (miss), +0.030 ns fast; `cfg_clk` -0.003 / -0.007 ns | own clock report, r22 |
+| Placed setup | within 5% of the period (-0.485 ns) | +0.382 ns, on the controller's cycle counter (r22: +1.033 ns) | grade timing report with the sign-off's case analysis, r23 at 6b0a75d (RTL) and 7de13e8 (flow) |
+| Global route | no overflow, clean pin edges | 0 overflow on every layer; strips 52 to 65% on Metal2, 69 to 78% on Metal3, no gcell over 100% | r23, `runs/r23/congestion_map.png` (r24 identical up to this stage) |
+| Mean clock arrival | within 50 ps of release 1.1's | routed, r22: `clk` +0.077 ns slow (miss), +0.030 ns fast; `cfg_clk` -0.003 / -0.007 ns. Tree stage, r23: `clk` +0.014 / +0.010 ns, `cfg_clk` -0.009 / -0.009 ns (placement estimate; routed not measured) | own clock report, r22; tree stage's log, r23 |
 | Clock insertion and skew, `A_BIST_CLK` included | <= 2.7 ns, <= 0.6 ns | 2.549 ns, 0.542 ns; `A_BIST_CLK` within 0.090 ns of `A_CLK` at every SRAM | the same |
 | Ten least hold endpoints | named with cause | all SRAM inputs, 0.038 to 0.075 ns fast: count banks' A_BM, membrane A_DIN, and A_BIST_ADDR of three collars | `compact/hold_report.tcl`, r22 |
-| Size | <= 64,000 cells | 27,327 logic cells at synthesis (release 1.1: 24,882) | sign-off, r22 |
+| Size | <= 64,000 cells | 27,408 logic cells at synthesis with the corrected controller (release 1.1: 24,882) | synthesis count, r23 |
 | Strict antenna deck | ratio <= 220 | fails: two nets at 254.3 and 239.8 on count bank 0's inputs near its BIST pins, three at 200.0 to 209.7 | `scripts/strict_antenna.sh` on r22's GDS |
 | Power at the workload | <= 50.3 mW | 50.625 mW (miss): clock buffers 9.99 mW against 9.10 in release 1.0's tree of r22, collars and controller 0.17 mW, SRAMs 31.29 mW | sign-off, r22 |
 | Scan | eight chains within 10% | 550 or 551 registers each, shift simulation passes in all eight | own checks, r22 |
 
-Open: the controller's setup (RTL corrected, no layout yet), the power goal and the slow-corner mean `clk` arrival,
-which both come with the larger clock tree to the strips (the tree's latest
-register came 0.08 ns later than in release 1.0's tree, and the root trim had no larger cell left), the release run
-with `make signoff`, two antenna ratios over 220 at count bank 0's inputs, the views and the release notes' final
-figures. The review findings of release 1.3: (a) is
-traced (runs/r22_bist_trial.rst), (b) is in the release targets, (c) ran on release 1.0's and r22's GDS but not yet on the derivative's.
+Open: a routed layout of the corrected controller with r23's tree and diodes, and its sign-off (setup, the power
+goal, the routed `clk` mean and the strict antenna deck are judged there); the routing repair after detailed routing,
+which in r24 found 39 slew violations against 2 in r22, most likely from the SRAM-input diodes, and did not converge;
+the release run with `make signoff`; the views and the release notes' final figures. The review findings of release
+1.3: (a) is traced (runs/r22_bist_trial.rst) and the derivative's reports add the report with the sign-off's case
+analysis, not yet run; (b) is in the release targets; (c) ran on release 1.0's and r22's GDS, and the release targets
+run it on the derivative's and this release's GDS, which r24 had not reached.
 
 ### Release 1.1, the 103 MHz macro
 
@@ -246,7 +256,7 @@ at commit 1e5ddc6, before release 1.4's share, took 20 minutes 26 seconds on a l
 | `make test` | model self-test, lock, design, bench, coverage and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `place_repair_timing`, `cts`, `route`, `finish` | the flow stages, into `build/flow` |
-| `make signoff` | the 1.0 flow beside the grade's and then the derivative's flow, release 1.4's flow, sign-off of 1.0, the ECO and its sign-off, the grade's, the derivative's and release 1.4's sign-offs, and the project's own checks and hand-off views of release 1.1's, the grade's, the derivative's and release 1.4's databases |
+| `make signoff` | the 1.0 flow and release 1.4's flow side by side, then the grade's and the derivative's flows, sign-off of 1.0, the ECO and its sign-off, the grade's, the derivative's and release 1.4's sign-offs, and the project's own checks and hand-off views of release 1.1's, the grade's, the derivative's and release 1.4's databases |
 | `make eco-sources` | the patched copy of the frozen sources in `build/eco/src` |
 | `make eco-test` | model self-test, lock, design, bench, coverage and mutants of the patched copy |
 | `make eco` | the ECO on the routed 1.0 database, from the patch to the GDS, into `build/eco/flow` |
