@@ -465,6 +465,12 @@ supply straps and mean clock arrivals are those of release 1.1, so a chip built 
 swapping the views. The self-test is started and read through the register port, so the chip needs no new wire.
 ``make signoff`` writes its views into ``build/views_bist``.
 
+What differs from release 1.1's views is not stated yet: no routed layout of this release with its final settings
+has been signed off (runs r22 to r24), and ``scripts/views_compare.py`` compares the two views folders once the
+release run has written both. ``make views`` passed on run r22's trial database (``build/views_bist_r22``), whose
+abstract has release 1.1's outline and 135 pins and a largest antenna ratio of 28 on a pin (``reg_wdata[4]``,
+Metal2); those views are not for hand-off, since r22 failed its sign-off.
+
 Production test
 ~~~~~~~~~~~~~~~
 
