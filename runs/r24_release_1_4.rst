@@ -55,9 +55,15 @@ iterations, the last of them over 17 minutes long at 03:31. The flow's own repor
 ``worst slack max -1.53`` on the flow's constraints, which leave ``scan_en`` free; the functional figure with the
 sign-off's case analysis was not read.
 
-The likely cause of the extra slew violations is the 1,698 SRAM-input diodes of run r23, which stand up to 105 um
-from their pins and add wire to nets that the tree stage's repair had already sized; nothing repairs those nets
-between the diodes and global routing. This was not traced net by net before the landing.
+The slew violations were read on the database before that repair (``5_2_route_unrepaired.odb``, placement
+estimate, ``report_check_types -max_slew -max_fanout -violators``): all 31 listed are SRAM BIST-port and data
+inputs in groups of four with equal slew, 0.61 to 0.78 ns against the SRAM pins' limit of 0.60 ns
+(``u_membrane_bank3.u_macro/A_BIST_DIN[0,2,4,10]`` at 0.78 ns, ``u_count_bank1.u_macro/A_BIST_BM[50..53]`` at 0.71 ns).
+A collar drives one background or mask value to many bits, through a buffer tree whose leaves each drive several
+SRAM pins, and r23's hook added a diode beside each of those pins after the tree stage's repair had sized the leaves.
+The 14 fanout violations (up to 13 loads on a placement buffer, 11 on ``u_bist.command_address[0]``) are of the same
+kind as r22's 13. The next layout needs one diode per net and SRAM rather than per pin, and the design repair run
+again after the diodes are placed, before global routing.
 
 Not run in r24 by the landing: the sign-offs of releases 1.1 to 1.4, every own check, ``make views``, the strict
 antenna deck on the derivative's and this release's GDS, the BIST bench on this release's routed netlist, and the

@@ -85,7 +85,8 @@ The figures below are r22's unless the source names r23.
 
 Open: a routed layout of the corrected controller with r23's tree and diodes, and its sign-off (setup, the power
 goal, the routed `clk` mean and the strict antenna deck are judged there); the routing repair after detailed routing,
-which in r24 found 39 slew violations against 2 in r22, most likely from the SRAM-input diodes, and did not converge;
+which in r24 found 39 slew violations against 2 in r22, on SRAM inputs whose buffer leaves got a diode per pin
+after the tree stage's repair, and whose routing did not converge;
 the release run with `make signoff`; the views and the release notes' final figures. The review findings of release
 1.3: (a) is traced (runs/r22_bist_trial.rst) and the derivative's reports add the report with the sign-off's case
 analysis, not yet run; (b) is in the release targets; (c) ran on release 1.0's and r22's GDS, and the release targets
