@@ -5,8 +5,13 @@ source $::env(GRADE_SCRIPTS)/global_route.tcl
 # The flow's antenna check passed run r22's routed self-test layout, but the closing guide's stricter deck found
 # gate ratios of 254.3 and 239.8 (against the 220 that may stand) on count bank 0's address inputs, whose nets have
 # neither the longest wires nor anything else that singles them out before routing; release 1.0's GDS has two at
-# 226.9 inside membrane bank 0's pin row. As the closing guide gives for a hardened block, each SRAM input gets an
-# sg13g2_antennanp beside its pin, outside the macro. Clock pins and tied pins get none.
+# 226.9 inside membrane bank 0's pin row. As the closing guide gives for a hardened block, each SRAM input net gets
+# an sg13g2_antennanp beside its first pin on each SRAM, outside the macro; one diode on a net serves the gates that
+# the net joins.
+# Clock pins and tied pins get none. One diode per pin (run r24) added load and wire after the tree stage's repair to
+# leaves that drive several SRAM pins with one background or mask bit: the global route's design repair, on the
+# global route's estimate, left 31 SRAM inputs that missed the pins' slew limit after detailed routing. The placement
+# estimate saw those 31 on the global route's database, so the design repair runs on it once the diodes stand.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster sg13g2_antennanp]
 set height [$master getHeight]
@@ -17,6 +22,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set macro [$inst getBBox]
+  set protected {}
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     set net [$iterm getNet]
@@ -24,6 +30,10 @@ foreach inst [$block getInsts] {
         [$net getSigType] eq "CLOCK" || [$mterm getName] in {A_CLK A_BIST_CLK}} {
       continue
     }
+    if {[$net getName] in $protected} {
+      continue
+    }
+    lappend protected [$net getName]
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
       continue
@@ -46,5 +56,8 @@ foreach inst [$block getInsts] {
 }
 global_connect
 detailed_placement
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
 check_placement
-puts "antenna diodes: $sram_diodes SRAM inputs"
+puts "antenna diodes: $sram_diodes SRAM input nets"

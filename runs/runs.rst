@@ -265,3 +265,14 @@ deck's markers, and area the standard-cell area.
      - 15 router (self-test release, in progress)
      - not read
      - r24_release_1_4.rst
+   * - r25
+     - 6b0a75d (RTL), the commit of this row's record (flow)
+     - SRAM-input diodes one a net and SRAM, with a design repair after them: two trials from r23's tree stage to
+       global route
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - r25_bist_diodes.rst
