@@ -8,7 +8,7 @@ beside release 1.0's sign-off and the ECO. It started at 23:32 UTC. An attempt o
 was stopped after a minute, because that commit had changed a locked flow script (``flow/clock_tree_repair.tcl``);
 commit 7de13e8 restores the locked text.
 
-State at 03:35 UTC, when this record was written for the session's landing; the run was still going:
+State at 04:10 UTC, when this record was written for the session's landing; the run was still going:
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +32,8 @@ State at 03:35 UTC, when this record was written for the session's landing; the 
      - from 02:23
      - detailed routing
    * - the self-test release's flow, 6 threads
-     - from 23:32
-     - routing repair after detailed routing, not converged (below)
+     - 23:32 to 03:56
+     - GDS written, after a routing repair of almost two hours (below)
    * - sign-offs of releases 1.1 to 1.4, own checks, views, reports
      - not started
      - ``make signoff`` starts them when every flow has ended
@@ -51,7 +51,15 @@ repair then needed six more routings (123, 26, 2, 1, 1 and 0 diodes added). The 
 in 53 nets and routed 115 nets again; r22's layout, without the SRAM-input diodes, had 2 slew and 13 fanout
 violations there and routed 36 nets again. That routing left 13 antenna violations, the repair added 24 diodes,
 and the routing after it stood at 15 violations (shorts and one spacing on Metal4 and Metal5) through its stubborn
-iterations, the last of them over 17 minutes long at 03:31. The flow's own report at that point read
+iterations, the last of them over 17 minutes long at 03:31; it then reached no violation, and the flow ended at 03:56. The grade's root trim after routing, on the sign-off-style extraction, could not bring ``clk`` back::
+
+    clock trim clk: +0.067 and +0.028 ns from release 1.1's mean at the slow and fast corners,
+                    +0.067 and +0.028 ns with clk_trunk_0 sg13g2_buf_16, clk_trunk_1 sg13g2_buf_16
+    clock trim cfg_clk: +0.018 and -0.002 ns ..., +0.002 and -0.011 ns with cfg_clk_root sg13g2_buf_2, ...
+
+The three-stage trunk took the routed slow-corner miss from r22's +0.092 to +0.067 ns on the trim's reading, while
+the tree stage's estimate had read +0.014: the routed trunk's two 600 um runs are slower than the estimate puts them.
+This is the second attempt at the mean that misses it. The flow's own report at that point read
 ``worst slack max -1.53`` on the flow's constraints, which leave ``scan_en`` free; the functional figure with the
 sign-off's case analysis was not read.
 
@@ -70,4 +78,6 @@ antenna deck on the derivative's and this release's GDS, the BIST bench on this 
 congestion maps of the grade's and the derivative's global routes (they come with their release targets). A script
 (``/var/cache/antlia/pre_bist.sh``, outside the repository) was set to run the self-test release's sign-off,
 strict antenna deck, reports and own checks in ``build/signoff/bist_pre`` as soon as its flow ends, so that the figures
-come before the release targets repeat them on the same database; none had run by the landing.
+come before the release targets repeat them on the same database. It started at 03:56; by 04:10 its strict antenna
+deck and sign-off were running (lock, size, structure, placement, crossings, grid, design, antenna, equiv and macros
+passed), with no verdict before the landing.

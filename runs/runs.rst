@@ -256,13 +256,13 @@ deck's markers, and area the standard-cell area.
      - r23_bist_tree.rst
    * - r24
      - 7de13e8
-     - release run, not finished at the landing: release 1.0 SIGNOFF PASS; the grade's and the ECO's GDS; the
-       self-test release's routing repair after detailed routing not converged (15 violations)
+     - release run, not finished at the landing: release 1.0 SIGNOFF PASS; the grade's, the ECO's and the
+       self-test release's GDS (routing repair of almost two hours); routed ``clk`` mean +0.067 ns slow on the trim
      - not read (functional)
      - not read
      - not read
      - 0 (self-test release)
-     - 15 router (self-test release, in progress)
+     - 0 router (self-test release)
      - not read
      - r24_release_1_4.rst
    * - r25

@@ -59,9 +59,11 @@ the flow and the release targets are in place. It is not signed off:
   the corrected RTL with a three-stage trunk, `sg13g2_buf_2` delay cells and a diode at every SRAM input to global
   routing (runs/r23_bist_tree.rst).
 * Run r24, `make signoff` on a fresh clone of commit 7de13e8, had not ended when this was written: release 1.0 passed
-  its sign-off again, and the self-test release's flow was in its repair after detailed routing, whose routing had not
-  converged after an hour and a half (runs/r24_release_1_4.rst). No sign-off of this release's routed layout with
-  these changes exists yet.
+  its sign-off again, and the self-test release's flow ended after a routing repair of almost two hours, with the
+  routed slow-corner `clk` mean still 0.067 ns after release 1.1's on the root trim's reading
+  (runs/r24_release_1_4.rst). Its sign-off had not ended.
+* Run r25 made the SRAM-input diodes one a net and SRAM with a design repair after them, which removed the SRAM-input
+  slew misses that drew out r24's routing, at global route (runs/r25_bist_diodes.rst).
 
 The figures below are r22's unless the source names r23.
 
@@ -83,10 +85,9 @@ The figures below are r22's unless the source names r23.
 | Power at the workload | <= 50.3 mW | 50.625 mW (miss): clock buffers 9.99 mW against 9.10 in release 1.0's tree of r22, collars and controller 0.17 mW, SRAMs 31.29 mW | sign-off, r22 |
 | Scan | eight chains within 10% | 550 or 551 registers each, shift simulation passes in all eight | own checks, r22 |
 
-Open: a routed layout of the corrected controller with r23's tree and diodes, and its sign-off (setup, the power
-goal, the routed `clk` mean and the strict antenna deck are judged there); the routing repair after detailed routing,
-which in r24 found 39 slew violations against 2 in r22, on SRAM inputs whose buffer leaves got a diode per pin
-after the tree stage's repair, and whose routing did not converge;
+Open: the routed slow-corner `clk` mean (r22 +0.077 ns by the own check, r24 +0.067 ns on the trim's reading, limit
+0.05; two attempts have missed it); a sign-off of the corrected controller's layout (setup, the power goal and the
+strict antenna deck are judged there); a layout with r25's diodes;
 the release run with `make signoff`; the views and the release notes' final figures. The review findings of release
 1.3: (a) is traced (runs/r22_bist_trial.rst) and the derivative's reports add the report with the sign-off's case
 analysis, not yet run; (b) is in the release targets; (c) ran on release 1.0's and r22's GDS, and the release targets
