@@ -33,6 +33,9 @@ module sce_bist_control (
   logic        running;
   logic [2:0]  tail;
   logic [15:0] cycles;
+  // cycles[7:0] is 8'hFF: the carry into the upper byte, registered so that the count's carry chain is eight bits
+  // long (run r24: the 16-bit chain missed setup by 1.65 ns after routing)
+  logic cycles_low_full;
   logic [2:0]  report_select;
   logic        report_fail;
   logic [9:0]  report_address;
@@ -158,6 +161,7 @@ module sce_bist_control (
       running <= 1'b0;
       tail <= 3'd0;
       cycles <= 16'd0;
+      cycles_low_full <= 1'b0;
       bitmap_reset <= 1'b0;
       results_clear <= 1'b0;
       command_select <= 1'b0;
@@ -171,8 +175,13 @@ module sce_bist_control (
         done <= 1'b0;
         draining <= 1'b1;
         cycles <= 16'd0;
+        cycles_low_full <= 1'b0;
       end else if (busy) begin
-        cycles <= cycles + 16'd1;
+        cycles[7:0] <= cycles[7:0] + 8'd1;
+        cycles_low_full <= cycles[7:0] == 8'hFE;
+        if (cycles_low_full) begin
+          cycles[15:8] <= cycles[15:8] + 8'd1;
+        end
       end
       results_clear <= start;
 
