@@ -78,6 +78,17 @@ antenna deck on the derivative's and this release's GDS, the BIST bench on this 
 congestion maps of the grade's and the derivative's global routes (they come with their release targets). A script
 (``/var/cache/antlia/pre_bist.sh``, outside the repository) was set to run the self-test release's sign-off,
 strict antenna deck, reports and own checks in ``build/signoff/bist_pre`` as soon as its flow ends, so that the figures
-come before the release targets repeat them on the same database. It started at 03:56; by 04:10 its strict antenna
-deck and sign-off were running (lock, size, structure, placement, crossings, grid, design, antenna, equiv and macros
-passed), with no verdict before the landing.
+come before the release targets repeat them on the same database. It started at 03:56. By 04:23 its sign-off had
+passed lock, size, structure, placement, crossings, grid, design, antenna, equiv, macros, frozen (4 of 4),
+parasitics, electrical (19 of 19), corners and routing, and failed slack::
+
+    FAIL  slack        38 of 39 items passed
+          fail setup/func/slow_1p08V_125C: -1.6484 ns (at least 0), u_bist.cycles[0]$_DFFE_PN0P_/Q to
+          u_bist.cycles[15]$_DFFE_PN0P_/D; 10 of 10638 endpoints miss, by 6.828 ns in all
+
+The path is the controller's 16-bit cycle counter: a carry chain of 17 single- and double-strength gates whose nets
+carry 27 to 77 fF each (10.65 ns from the first register's output to the last input), where placement had read
++0.382 ns on the estimate (run r23). Commit ed334d3 counts the upper byte on a registered carry, so the chain is
+eight bits long; ``make bist-function`` passes on it (the BIST bench reads BIST_CYCLES back as 24,582). It has not been
+laid out. The rest of that sign-off, the strict antenna deck (running since 03:56) and the own checks had no result
+before the landing.

@@ -61,7 +61,8 @@ the flow and the release targets are in place. It is not signed off:
 * Run r24, `make signoff` on a fresh clone of commit 7de13e8, had not ended when this was written: release 1.0 passed
   its sign-off again, and the self-test release's flow ended after a routing repair of almost two hours, with the
   routed slow-corner `clk` mean still 0.067 ns after release 1.1's on the root trim's reading
-  (runs/r24_release_1_4.rst). Its sign-off had not ended.
+  (runs/r24_release_1_4.rst). A sign-off of its database started by hand failed setup by 1.648 ns on the controller's
+  cycle counter, whose carry chain commit ed334d3 halves in the RTL (not laid out); the rest had not ended.
 * Run r25 made the SRAM-input diodes one a net and SRAM with a design repair after them, which removed the SRAM-input
   slew misses that drew out r24's routing, at global route (runs/r25_bist_diodes.rst).
 
@@ -86,8 +87,8 @@ The figures below are r22's unless the source names r23.
 | Scan | eight chains within 10% | 550 or 551 registers each, shift simulation passes in all eight | own checks, r22 |
 
 Open: the routed slow-corner `clk` mean (r22 +0.077 ns by the own check, r24 +0.067 ns on the trim's reading, limit
-0.05; two attempts have missed it); a sign-off of the corrected controller's layout (setup, the power goal and the
-strict antenna deck are judged there); a layout with r25's diodes;
+0.05; two attempts have missed it); a layout and sign-off of the controller with commit ed334d3's counter (setup, the
+power goal and the strict antenna deck are judged there); a layout with r25's diodes;
 the release run with `make signoff`; the views and the release notes' final figures. The review findings of release
 1.3: (a) is traced (runs/r22_bist_trial.rst) and the derivative's reports add the report with the sign-off's case
 analysis, not yet run; (b) is in the release targets; (c) ran on release 1.0's and r22's GDS, and the release targets
