@@ -258,8 +258,8 @@ deck's markers, and area the standard-cell area.
      - 7de13e8
      - release run, not finished at the landing: release 1.0 SIGNOFF PASS; the grade's, the ECO's and the
        self-test release's GDS (routing repair of almost two hours); routed ``clk`` mean +0.067 ns slow on the trim
-     - not read (functional)
-     - not read
+     - -1.648 (sign-off by hand, self-test release)
+     - -6.83 (same)
      - not read
      - 0 (self-test release)
      - 0 router (self-test release)

@@ -75,7 +75,7 @@ The figures below are r22's unless the source names r23.
 | BIST time | <= 30,000 `clk` cycles | 24,582 (0.239 ms), 24,587 with an event in flight at the start | BIST bench, `FIGURE bist_cycles` |
 | Model equal to the kit's | equal outputs | 3 x 200,000 random cycles equal; each fault class changes the output | `make bist-model-test` |
 | Planted faults | each caught | compare bit: 2 of 12 runs fail; background bit: 4 of 12 runs fail | BIST bench on the patched RTL |
-| Setup at the slow corner, 9.708 ns | WNS >= 0 | -1.156 ns, `u_bist.element[0]` to `u_bist.address[9]` (5 endpoints, RTL corrected since) | sign-off, r22 |
+| Setup at the slow corner, 9.708 ns | WNS >= 0 | -1.648 ns on the cycle counter, 10 endpoints (RTL corrected in ed334d3, not laid out); r22: -1.156 ns, `u_bist.element[0]` to `u_bist.address[9]` (RTL corrected in 6b0a75d) | sign-off of r24's database at 7de13e8, started by hand; sign-off, r22 |
 | Placed setup | within 5% of the period (-0.485 ns) | +0.382 ns, on the controller's cycle counter (r22: +1.033 ns) | grade timing report with the sign-off's case analysis, r23 at 6b0a75d (RTL) and 7de13e8 (flow) |
 | Global route | no overflow, clean pin edges | 0 overflow on every layer; strips 52 to 65% on Metal2, 69 to 78% on Metal3, no gcell over 100% | r23, `runs/r23/congestion_map.png` (r24 identical up to this stage) |
 | Mean clock arrival | within 50 ps of release 1.1's | routed, r22: `clk` +0.077 ns slow (miss), +0.030 ns fast; `cfg_clk` -0.003 / -0.007 ns. Tree stage, r23: `clk` +0.014 / +0.010 ns, `cfg_clk` -0.009 / -0.009 ns (placement estimate; routed not measured) | own clock report, r22; tree stage's log, r23 |
