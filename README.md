@@ -82,13 +82,13 @@ The figures below are r22's unless the source names r23.
 | Clock insertion and skew, `A_BIST_CLK` included | <= 2.7 ns, <= 0.6 ns | 2.549 ns, 0.542 ns; `A_BIST_CLK` within 0.090 ns of `A_CLK` at every SRAM | the same |
 | Ten least hold endpoints | named with cause | all SRAM inputs, 0.038 to 0.075 ns fast: count banks' A_BM, membrane A_DIN, and A_BIST_ADDR of three collars | `compact/hold_report.tcl`, r22 |
 | Size | <= 64,000 cells | 27,408 logic cells at synthesis with the corrected controller (release 1.1: 24,882) | synthesis count, r23 |
-| Strict antenna deck | ratio <= 220 | fails: two nets at 254.3 and 239.8 on count bank 0's inputs near its BIST pins, three at 200.0 to 209.7 | `scripts/strict_antenna.sh` on r22's GDS |
+| Strict antenna deck | ratio <= 220 | passes with a diode at every SRAM input: four gates of two nets at 202.2 and 200.7 (r22: fails, 254.3 and 239.8 on count bank 0's inputs); not run with r25's one diode a net | `scripts/strict_antenna.sh` on r24's GDS at 7de13e8 (`runs/r24/strict_antenna.txt`) |
 | Power at the workload | <= 50.3 mW | 50.625 mW (miss): clock buffers 9.99 mW against 9.10 in release 1.0's tree of r22, collars and controller 0.17 mW, SRAMs 31.29 mW | sign-off, r22 |
 | Scan | eight chains within 10% | 550 or 551 registers each, shift simulation passes in all eight | own checks, r22 |
 
 Open: the routed slow-corner `clk` mean (r22 +0.077 ns by the own check, r24 +0.067 ns on the trim's reading, limit
-0.05; two attempts have missed it); a layout and sign-off of the controller with commit ed334d3's counter (setup, the
-power goal and the strict antenna deck are judged there); a layout with r25's diodes;
+0.05; two attempts have missed it); a layout and sign-off of the controller with commit ed334d3's counter (setup and the
+power goal are judged there); a layout with r25's diodes and the strict antenna deck on it;
 the release run with `make signoff`; the views and the release notes' final figures. The review findings of release
 1.3: (a) is traced (runs/r22_bist_trial.rst) and the derivative's reports add the report with the sign-off's case
 analysis, not yet run; (b) is in the release targets; (c) ran on release 1.0's and r22's GDS, and the release targets
