@@ -91,7 +91,7 @@ carry 27 to 77 fF each (10.65 ns from the first register's output to the last in
 +0.382 ns on the estimate (run r23). Commit ed334d3 counts the upper byte on a registered carry, so the chain is
 eight bits long; ``make bist-function`` passes on it (the BIST bench reads BIST_CYCLES back as 24,582). It has not been
 laid out. The closing guide's strict antenna deck (``scripts/strict_antenna.sh`` on the self-test release's GDS, 03:56 to
-about 04:30) passed (``runs/r24/strict_antenna.txt``): four gates of two nets over the kit's 200, at 202.2 and 200.7,
+about 04:30) passed (``runs/r24/strict_antenna.txt``): four gate polygons over the kit's 200, at 202.2 and 200.7,
 under the 220 that may stand; r22's GDS had two nets at 254.3 and 239.8. This is with r23's diode at every SRAM input;
 run r25's one diode a net and SRAM has not been through the deck. The rest of that sign-off and the own checks had no
 result before the landing.

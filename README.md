@@ -82,7 +82,7 @@ The figures below are r22's unless the source names r23.
 | Clock insertion and skew, `A_BIST_CLK` included | <= 2.7 ns, <= 0.6 ns | 2.549 ns, 0.542 ns; `A_BIST_CLK` within 0.090 ns of `A_CLK` at every SRAM | the same |
 | Ten least hold endpoints | named with cause | all SRAM inputs, 0.038 to 0.075 ns fast: count banks' A_BM, membrane A_DIN, and A_BIST_ADDR of three collars | `compact/hold_report.tcl`, r22 |
 | Size | <= 64,000 cells | 27,408 logic cells at synthesis with the corrected controller (release 1.1: 24,882) | synthesis count, r23 |
-| Strict antenna deck | ratio <= 220 | passes with a diode at every SRAM input: four gates of two nets at 202.2 and 200.7 (r22: fails, 254.3 and 239.8 on count bank 0's inputs); not run with r25's one diode a net | `scripts/strict_antenna.sh` on r24's GDS at 7de13e8 (`runs/r24/strict_antenna.txt`) |
+| Strict antenna deck | ratio <= 220 | passes with a diode at every SRAM input: four gate polygons at 202.2 and 200.7 (r22: fails, 254.3 and 239.8 on count bank 0's inputs); not run with r25's one diode a net | `scripts/strict_antenna.sh` on r24's GDS at 7de13e8 (`runs/r24/strict_antenna.txt`) |
 | Power at the workload | <= 50.3 mW | 50.625 mW (miss): clock buffers 9.99 mW against 9.10 in release 1.0's tree of r22, collars and controller 0.17 mW, SRAMs 31.29 mW | sign-off, r22 |
 | Scan | eight chains within 10% | 550 or 551 registers each, shift simulation passes in all eight | own checks, r22 |
 
