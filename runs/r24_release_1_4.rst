@@ -95,3 +95,6 @@ about 04:30) passed (``runs/r24/strict_antenna.txt``): four gate polygons over t
 under the 220 that may stand; r22's GDS had two nets at 254.3 and 239.8. This is with r23's diode at every SRAM input;
 run r25's one diode a net and SRAM has not been through the deck. The rest of that sign-off and the own checks had no
 result before the landing.
+
+The release run and the hand-started sign-off were stopped at about 04:35 UTC, before the session's landing, while
+the derivative's flow was still routing; r24 has no further results.
