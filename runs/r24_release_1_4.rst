@@ -29,8 +29,8 @@ State at 04:10 UTC, when this record was written for the session's landing; the 
      - 00:53 to 02:23
      - GDS written
    * - the derivative's flow, 6 threads
-     - from 02:23
-     - detailed routing
+     - 02:23 to 04:06
+     - GDS written
    * - the self-test release's flow, 6 threads
      - 23:32 to 03:56
      - GDS written, after a routing repair of almost two hours (below)
@@ -96,5 +96,7 @@ under the 220 that may stand; r22's GDS had two nets at 254.3 and 239.8. This is
 run r25's one diode a net and SRAM has not been through the deck. The rest of that sign-off and the own checks had no
 result before the landing.
 
-The release run and the hand-started sign-off were stopped at about 04:35 UTC, before the session's landing, while
-the derivative's flow was still routing; r24 has no further results.
+The derivative's flow ended at 04:06 with status 0, and ``make signoff`` then started the sign-offs of the ECO,
+the grade, the derivative and the self-test release (``--record``, 4 jobs each). The release run and the hand-started
+sign-off were stopped at 04:33 UTC, before the session's landing and before any of those four had a verdict; r24 has
+no further results.
