@@ -8,7 +8,7 @@ beside release 1.0's sign-off and the ECO. It started at 23:32 UTC. An attempt o
 was stopped after a minute, because that commit had changed a locked flow script (``flow/clock_tree_repair.tcl``);
 commit 7de13e8 restores the locked text.
 
-State at 04:10 UTC, when this record was written for the session's landing; the run was still going:
+State when the run was stopped at 04:33 UTC, before the session's landing:
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +35,8 @@ State at 04:10 UTC, when this record was written for the session's landing; the 
      - 23:32 to 03:56
      - GDS written, after a routing repair of almost two hours (below)
    * - sign-offs of releases 1.1 to 1.4, own checks, views, reports
-     - not started
-     - ``make signoff`` starts them when every flow has ended
+     - 04:06 to 04:33
+     - stopped without a verdict
 
 The self-test release's flow
 ----------------------------
