@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/antlia_sce.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test ci model cases early check-floorplan own-checks signoff release-1-0 release-1-1 release-1-2 release-1-3 \
+.PHONY: test ci ci-parts model cases early check-floorplan own-checks signoff release-1-0 release-1-1 release-1-2 release-1-3 \
 	release-1-4 views clean
 
 # the README's test command
@@ -29,11 +29,13 @@ early: place
 check-floorplan: place
 	ODB=$(PLACED) FLOW_CONFIG=flow/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
 
-ci: FLOW_CORES = 8
-ci: G115_CORES = 8
-ci: COMPACT_CORES = 8
-ci: test eco-test g115-function compact-function bist-function place early check-floorplan g115-early compact-early \
-	compact-check-floorplan
+# CI's parts run four at a time at four threads each: run on one after another at eight threads, the three flows
+# through placement took 8 minutes each and the whole 35 minutes (CI at 5615f95).
+ci:
+	$(MAKE) -j4 --output-sync=target ci-parts FLOW_CORES=4 G115_CORES=4 COMPACT_CORES=4 SIGNOFF_JOBS=4
+
+ci-parts: test eco-test g115-function compact-function bist-function place early check-floorplan g115-early \
+	compact-early compact-check-floorplan
 
 FINAL := $(FLOW_WORK)/results/ihp-sg13g2/antlia_sce/base/6_final.odb
 
