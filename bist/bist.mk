@@ -4,7 +4,7 @@ BIST_SOURCES := build/bist/src
 BIST_WORK = $(CURDIR)/build/bist/flow
 BIST_RESULTS = $(BIST_WORK)/results/ihp-sg13g2/antlia_sce/base
 BIST_CORES ?= 6
-BIST_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/bist/config.mk WORK_HOME=$(BIST_WORK) \
+BIST_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/bist/config.mk WORK_HOME=$(BIST_WORK) \
 	NUM_CORES=$(BIST_CORES)
 
 .PHONY: bist-sources bist-cases bist-model-test bist-test bist-function bist-synth bist-floorplan bist-place bist-cts \

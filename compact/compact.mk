@@ -4,7 +4,7 @@ COMPACT_SOURCES := build/compact/src
 COMPACT_WORK = $(CURDIR)/build/compact/flow
 COMPACT_RESULTS = $(COMPACT_WORK)/results/ihp-sg13g2/antlia_sce/base
 COMPACT_CORES ?= 4
-COMPACT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/compact/config.mk WORK_HOME=$(COMPACT_WORK) \
+COMPACT_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/compact/config.mk WORK_HOME=$(COMPACT_WORK) \
 	NUM_CORES=$(COMPACT_CORES)
 
 .PHONY: compact-sources compact-cases compact-function compact-synth compact-floorplan compact-place compact-cts \

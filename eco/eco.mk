@@ -2,7 +2,7 @@ ECO_CONFIG := signoff/antlia_sce_eco.toml
 ECO_SOURCES := build/eco/src
 ECO_WORK = $(CURDIR)/build/eco/flow
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/antlia_sce/base
-ECO_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/eco/config.mk WORK_HOME=$(ECO_WORK) \
+ECO_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/eco/config.mk WORK_HOME=$(ECO_WORK) \
 	NUM_CORES=$(FLOW_CORES)
 BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/antlia_sce/base
 BASE_PARASITICS = build/signoff/full/parasitics

@@ -4,7 +4,7 @@ G115_SOURCES := build/g115/src
 G115_WORK = $(CURDIR)/build/g115/flow
 G115_RESULTS = $(G115_WORK)/results/ihp-sg13g2/antlia_sce/base
 G115_CORES ?= 6
-G115_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/grade115/config.mk WORK_HOME=$(G115_WORK) \
+G115_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/grade115/config.mk WORK_HOME=$(G115_WORK) \
 	NUM_CORES=$(G115_CORES)
 
 .PHONY: g115-sources g115-cases g115-test g115-function g115-synth g115-place g115-cts g115-grt g115-route g115-finish g115-early \
