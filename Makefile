@@ -69,34 +69,42 @@ views:
 # every result from a clean checkout: release 1.0, the ECO of release 1.1 on its database, the 115 MHz grade, the
 # compact derivative, the self-test release, and the own checks and views of release 1.1's, the grade's, the
 # derivative's and the self-test release's databases; a failure is reported after all parts have run
-# The thread counts are pinned, because the flow repeats exactly only at a fixed count: release 1.0's flow at 8 threads
-# and the self-test release's at 6 side by side, since the latter is the longest; then the grade's flow and after
-# it the derivative's at 6 beside release 1.0's sign-off and the ECO (4). The grade's, the derivative's and the
-# self-test release's sign-offs need release 1.1's final database for [frozen], so they start after the ECO, beside
-# release 1.1's sign-off, at 4 jobs each. Side logs: build/g115/flow.log, build/compact/flow.log, build/bist/flow.log
-# and build/*/release.log.
+# The thread counts are pinned, because the flow repeats exactly only at a fixed count: release 1.0's flow at 8
+# threads and the self-test release's at 7 side by side, since the latter is the longest; once release 1.0's flow has
+# ended, the grade's and the derivative's flows at 6 each beside release 1.0's sign-off and the ECO (4). Run r24 ran
+# the derivative's flow after the grade's, which made it the last to end (4 h 34 min from the start); its machine load
+# stayed at 12 to 16 with 20 to 28 threads asked for, since a flow keeps its threads busy only in some steps. The
+# grade's, the derivative's and the self-test release's sign-offs need release 1.1's final database for [frozen], so
+# each starts once its flow and the ECO have ended (build/eco/flow.status), at 4 jobs, beside release 1.1's.
+# Side logs: build/{g115,compact,bist}/flow.log and release.log.
 ECO_FINAL = $(ECO_RESULTS)/6_final.odb
+WAIT_FOR_ECO = while [ ! -f build/eco/flow.status ]; do sleep 30; done; test "$$(cat build/eco/flow.status)" = 0
 signoff:
-	mkdir -p build/g115 build/compact build/bist
+	mkdir -p build/g115 build/compact build/bist build/eco
+	rm -f build/eco/flow.status build/*/flow.status build/*/release.status
 	status=0; \
-	( $(MAKE) bist-finish BIST_CORES=6 >build/bist/flow.log 2>&1; echo $$? >build/bist/flow.status ) & \
+	( $(MAKE) bist-finish BIST_CORES=7 >build/bist/flow.log 2>&1; echo $$? >build/bist/flow.status; \
+	  $(WAIT_FOR_ECO) && $(MAKE) release-1-4 SIGNOFF_JOBS=4 >build/bist/release.log 2>&1; \
+	  echo $$? >build/bist/release.status ) & \
 	bist=$$!; \
 	$(MAKE) finish FLOW_CORES=8 || status=1; \
 	( $(MAKE) g115-finish G115_CORES=6 >build/g115/flow.log 2>&1; echo $$? >build/g115/flow.status; \
-	  $(MAKE) compact-finish COMPACT_CORES=6 >build/compact/flow.log 2>&1; echo $$? >build/compact/flow.status ) & \
-	flows=$$!; \
+	  $(WAIT_FOR_ECO) && $(MAKE) release-1-2 SIGNOFF_JOBS=4 >build/g115/release.log 2>&1; \
+	  echo $$? >build/g115/release.status ) & \
+	grade=$$!; \
+	( $(MAKE) compact-finish COMPACT_CORES=6 >build/compact/flow.log 2>&1; echo $$? >build/compact/flow.status; \
+	  $(WAIT_FOR_ECO) && $(MAKE) release-1-3 SIGNOFF_JOBS=4 >build/compact/release.log 2>&1; \
+	  echo $$? >build/compact/release.status ) & \
+	compact=$$!; \
 	$(MAKE) release-1-0 || status=1; \
-	$(MAKE) eco || status=1; \
-	wait $$flows $$bist; \
-	for part in g115 compact bist; do \
-		test "$$(cat build/$$part/flow.status)" = 0 || { status=1; echo "flow failed: build/$$part/flow.log"; }; done; \
-	$(MAKE) release-1-2 SIGNOFF_JOBS=4 >build/g115/release.log 2>&1 & grade=$$!; \
-	$(MAKE) release-1-3 SIGNOFF_JOBS=4 >build/compact/release.log 2>&1 & compact=$$!; \
-	$(MAKE) release-1-4 SIGNOFF_JOBS=4 >build/bist/release.log 2>&1 & selftest=$$!; \
+	$(MAKE) eco; echo $$? >build/eco/flow.status; \
+	test "$$(cat build/eco/flow.status)" = 0 || status=1; \
 	$(MAKE) release-1-1 SIGNOFF_JOBS=4 || status=1; \
-	wait $$grade || { status=1; echo "release 1.2 failed (build/g115/release.log)"; }; \
-	wait $$compact || { status=1; echo "release 1.3 failed (build/compact/release.log)"; }; \
-	wait $$selftest || { status=1; echo "release 1.4 failed (build/bist/release.log)"; }; \
+	wait $$bist $$grade $$compact; \
+	for part in g115 compact bist; do \
+		test "$$(cat build/$$part/flow.status)" = 0 || { status=1; echo "flow failed: build/$$part/flow.log"; }; \
+		test "$$(cat build/$$part/release.status)" = 0 || { status=1; echo "release failed: build/$$part/release.log"; }; \
+	done; \
 	tail -n 40 build/g115/release.log build/compact/release.log build/bist/release.log; \
 	exit $$status
 

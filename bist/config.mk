@@ -25,6 +25,8 @@ export PRE_CTS_TCL = $(BIST_ROOT)/clock_tree.tcl
 
 # routing: the grade's hook before global routing, then an antenna diode beside every SRAM data input
 export PRE_GLOBAL_ROUTE_TCL = $(BIST_ROOT)/global_route.tcl
+# clock nets on Metal3 to Metal5, nearer the tree stage's Metal4 estimate (bist/global_route.tcl)
+export CLOCK_ROUTING_LAYERS = Metal3-Metal5
 
 # clock tree: a shorter trunk and light delay cells
 # Run r22's tree came 0.08 ns later than release 1.0's at its latest register (2.426 against 2.344 ns on the

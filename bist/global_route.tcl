@@ -1,6 +1,14 @@
 # before global routing: the grade's input buffers and pin diodes, then a diode beside every SRAM data input
 source $::env(GRADE_SCRIPTS)/global_route.tcl
 
+# clock nets above Metal2
+# The tree stage estimates clock wires on Metal4, but the router laid r24's clock nets mostly on Metal3 (40.6 mm) and
+# Metal2 (20.2 mm), with 5.8 mm on Metal4 and 6.6 mm on Metal5, and the routed slow-corner clk mean came 0.13 ns
+# later than the placement estimate of the same database (2.293 against 2.160 ns). The global route's own estimate
+# on r24's tree read 2.351 ns with clocks on Metal2 to Metal5 and 2.241 ns with them on Metal3 to Metal5
+# (runs/r26_clock_layers.rst). The setting is kept in the database for the later stages.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
+
 # antenna diodes at the SRAM inputs
 # The flow's antenna check passed run r22's routed self-test layout, but the closing guide's stricter deck found
 # gate ratios of 254.3 and 239.8 (against the 220 that may stand) on count bank 0's address inputs, whose nets have
