@@ -251,8 +251,10 @@ period, the 1.0 flow through global placement, `signoff run --early` on the plac
 targets, the grade's flow through global placement with `signoff run --early` on its placed database, and the
 compact derivative's lock, design and bench, its flow through global placement, `signoff run --early` and the floorplan
 check with its own settings on its placed database, and for release 1.4 the SRAM model's equality test, lock,
-design and bench of `signoff/antlia_sce_bist.toml` and the twelve runs of the BIST bench (`make bist-function`). CI
-at commit 1e5ddc6, before release 1.4's share, took 20 minutes 26 seconds on a loaded machine. Other targets:
+design and bench of `signoff/antlia_sce_bist.toml` and the twelve runs of the BIST bench (`make bist-function`).
+`make ci` runs these parts four at a time, each at four threads; the flows run their own steps one after another. CI
+took 2,108 s (35 minutes) at commit 5615f95 with the parts one after another, and 14 minutes 41 seconds at commit 0adfae6 on a
+clean clone with an empty HOME, at low priority beside release run r26. Other targets:
 
 | Target | Does |
 |---|---|
