@@ -351,7 +351,8 @@ fault:
 An unknown class or a number out of range stops the run at time 0, and the faulty SRAM prints the fault it holds.
 ``make bist-model-test`` drives the model and the kit's behavioural model with the same random sequence of reads,
 masked writes, write-throughs, idle cycles and port changes for three seeds of 200,000 cycles and requires equal
-outputs, then requires a planted fault to make them differ and each fault class to change the output.
+outputs, then requires a planted fault to make them differ and each fault class to change the output, and a break
+of the select rule to stop the run.
 
 The BIST testbench (``bist/tb/antlia_sce_bist_tb.sv``) is an extra bench of the configuration, so coverage and
 mutants count its twelve runs. ``make bist-function``, which CI runs, also runs them on their own with
@@ -388,12 +389,39 @@ runs depends on the SRAM's fill at power-up. Those runs check the failing SRAM a
 
 The select rule is an assertion in the SRAM wrapper: outside reset, ``A_BIST_EN`` changes only with ``A_MEN`` and
 ``A_BIST_MEN`` low in the cycle before and the cycle after. It fires in every run that enters or leaves a BIST.
-Assertions are not part of the netlist, so the gate-level runs do not check the rule.
+Assertions are not part of the netlist, and the sign-off's mutant runs do not evaluate them, so the project's SRAM
+model checks the same rule at every ``A_CLK`` edge and stops the run on a break (``sram select rule``). That check
+holds in every simulation of the configuration, on the RTL, on the routed netlist and in the mutant runs. A change of
+``A_BIST_EN`` between two clock edges is an asynchronous abort, which only a core reset during a BIST makes, and is
+not judged: the ``core_reset`` run makes one, with ``A_MEN`` already high at the next edge for initialization. The
+check arms once ``A_BIST_EN`` has been low at two edges in a row, so values from before the first reset are not
+judged. ``make bist-model-test`` has a run (``select_violation``) whose first port change comes with a read on the
+newly selected port, and requires the model to stop it.
 
 The configuration plants two faults in the collar. A compare bit stuck at equal (bit 13) is caught by the stuck-at
 run, and the odd bits of the background register stuck at 0 by the transition, aliasing and mask runs. Each was
 seen to fail the BIST bench's runs on the RTL (2 and 4 of 12 runs). The sign-off's faults check repeats them with
 the bench's own runner, because inside coverage a failing run counts as an error and not as a failed item.
+
+The mutant draw of ``antlia_sce_bist`` counts both benches (``make bist-test``). On the RTL of commit ed334d3, before
+the model checked the select rule, mutants 11, 20, 98, 100, 101 and 104 survived; 101 holds the BIST memory enable
+of membrane bank 2's collar high, which breaks the select rule at every BIST start and end but changes no read. With
+the model's check, 29 of 30 (all modules) and 19 of 20 (control logic) are caught, one of each set aside. Mutants
+11, 98 and 104, which hold a functional SRAM enable high as mutants 9, 95 and 99 do in releases 1.0 and 1.1, are
+now caught by the same check at a BIST's port change. Two survive, for the reasons given under Mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 20
+     - Bit 6 of the neuron's high membrane address is inverted at every read and write.
+     - As for mutant 18: the membranes are only moved to other words, the same for reads and writes.
+   * - 100
+     - The read register of ``u_membrane_bank2`` also loads in stalled cycles.
+     - As for mutant 12.
 
 Not covered here
 ----------------

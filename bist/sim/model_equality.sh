@@ -38,6 +38,8 @@ run() {
     outcome=mismatch
   elif [ "$status" -ne 0 ] && grep -q 'sram fault: +sram_' "$log"; then
     outcome=refused
+  elif [ "$status" -ne 0 ] && grep -q 'sram select rule: .* in .*u_project' "$log"; then
+    outcome=select
   fi
   if grep -q '^sram fault: .* in .*u_project' "$log"; then
     outcome="$outcome, fault armed"
@@ -72,6 +74,9 @@ run no_bit refused +sram_macro=u_project +sram_fault=stuck0 +sram_address=5
 run address_range refused +sram_macro=u_project +sram_fault=rise +sram_address=1024 +sram_bit=7
 run address_text refused +sram_macro=u_project +sram_fault=rise +sram_address=0x5 +sram_bit=7
 run no_alias refused +sram_macro=u_project +sram_fault=alias +sram_address=5 +sram_bit=7
+
+# the select rule: a port change with a read on the newly selected port must stop the run in both models' bench
+run select_violation select +seed=5 +cycles=20000 +select_violation
 
 # verdict
 if [ "$failures" -ne 0 ]; then

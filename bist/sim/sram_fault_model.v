@@ -87,6 +87,40 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
 
   assign A_DOUT = read_word;
 
+  // select rule
+  // The macro has no timing arc on A_BIST_EN, so A_BIST_EN may change only with A_MEN and A_BIST_MEN low at the
+  // A_CLK edges before and after the change, as the SRAM wrapper's assertion states for the RTL. A check here also
+  // holds in netlist and mutant runs, which carry no assertions, and stops the run. A change between two edges is
+  // an asynchronous abort, which only a core reset during a BIST makes (A_BIST_EN and A_BIST_MEN reset
+  // asynchronously, and initialization then rewrites every word), and is not judged. The check arms once A_BIST_EN
+  // has been low at two edges in a row, so that register values from before the first reset are not judged.
+`ifndef SYNTHESIS
+  reg      select_armed = 1'b0;
+  reg      select_low = 1'b0;
+  reg      past_bist_en = 1'b0;
+  reg      past_men = 1'b0;
+  reg      past_bist_men = 1'b0;
+  realtime select_changed = 0.0;
+  realtime previous_edge = -1.0;
+
+  always @(posedge A_BIST_EN or negedge A_BIST_EN)
+    select_changed = $realtime;
+
+  always @(posedge A_CLK) begin
+    if (select_armed && A_BIST_EN !== past_bist_en && select_changed == previous_edge &&
+        (past_men || past_bist_men || A_MEN || A_BIST_MEN))
+      $fatal(1, "sram select rule: A_BIST_EN %b -> %b with A_MEN %b -> %b and A_BIST_MEN %b -> %b in %m",
+             past_bist_en, A_BIST_EN, past_men, A_MEN, past_bist_men, A_BIST_MEN);
+    previous_edge = $realtime;
+    if (select_low && !A_BIST_EN)
+      select_armed <= 1'b1;
+    select_low <= !A_BIST_EN;
+    past_bist_en <= A_BIST_EN;
+    past_men <= A_MEN;
+    past_bist_men <= A_BIST_MEN;
+  end
+`endif
+
   // plusarg decoding
   // It is left out when SYNTHESIS is defined because Yosys has no $value$plusargs, and Yosys
   // then reads a fault-free memory.

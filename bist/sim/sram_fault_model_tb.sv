@@ -284,12 +284,14 @@ module sram_fault_model_tb;
   integer cycles;
   integer cycle = 0;
   integer phase;
+  logic   violate;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("cycles=%d", cycles))
       cycles = 200000;
+    violate = $test$plusargs("select_violation");
     state = 64'h9E37_79B9_7F4A_7C15 ^ {32'd0, seed};
     $display("seed %0d, %0d cycles", seed, cycles);
 
@@ -322,7 +324,8 @@ module sram_fault_model_tb;
         issue(IDLE, 1'b1);
         @(negedge clk);
         next_bist_en = ~next_bist_en;
-        issue(IDLE, 1'b1);
+        // +select_violation: the first change comes with a read on the newly selected port
+        issue(violate && switches == 0 ? READ : IDLE, 1'b1);
         @(negedge clk);
         issue(IDLE, 1'b1);
         cycle = cycle + 3;
