@@ -38,9 +38,20 @@ Flow changes, on the grade's flow at release 1.1's period:
   balance step's smallest delay cell is an ``sg13g2_buf_2`` in place of an ``sg13g2_buf_8``, through a copy of the
   locked balance script that differs in that line only (run r23: r22's tree came 0.08 ns late at its latest
   register, and its 328 single-pin ``sg13g2_buf_8`` delay cells took 1.8 mW).
-* Before global routing an ``sg13g2_antennanp`` stands beside each SRAM data input, 1,698 in all, as the closing
-  guide gives for a hardened block's inputs (run r23: the strict antenna deck marked two of count bank 0's address
-  nets in r22's GDS at 254.3 and 239.8).
+* Before global routing an ``sg13g2_antennanp`` stands beside the first pin of each SRAM input net on each SRAM,
+  about 700 in all, as the closing guide gives for a hardened block's inputs, and a design repair on the placement
+  estimate follows them (run r23: the strict antenna deck marked two of count bank 0's address nets in r22's GDS at
+  254.3 and 239.8; run r25: a diode at every pin, 1,698, left 31 SRAM inputs over their slew limit after routing).
+* Clock nets are routed on Metal3 to Metal5, signal nets on Metal2 to Metal5 as before (run r26: with clock nets
+  mostly on Metal2 and Metal3, r24's routed ``clk`` mean came 0.13 ns later than the tree stage's Metal4 estimate).
+
+RTL and verification changes since the first trial layout (run r22):
+
+* The controller's cycle counter counts its upper byte on a registered carry, which halved its carry chain (run r24's
+  hand-started sign-off failed setup by 1.648 ns on it).
+* The project's SRAM model checks the select rule at every clock edge and stops the run on a break, so that netlist
+  and mutant runs, which carry no assertions, hold it too. Mutants that hold a BIST or functional SRAM enable high
+  are now caught; 29 of 30 and 19 of 20 are caught in ``make bist-test``.
 
 Release 1.3
 -----------
