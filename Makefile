@@ -76,7 +76,8 @@ views:
 # stayed at 12 to 16 with 20 to 28 threads asked for, since a flow keeps its threads busy only in some steps. The
 # grade's, the derivative's and the self-test release's sign-offs need release 1.1's final database for [frozen], so
 # each starts once its flow and the ECO have ended (build/eco/flow.status), at 4 jobs, beside release 1.1's.
-# Side logs: build/{g115,compact,bist}/flow.log and release.log.
+# Side logs: build/{g115,compact,bist}/flow.log and release.log. Last, the self-test release's views are compared
+# with release 1.1's for the integration notes (build/bist/reports/views_compare.txt).
 ECO_FINAL = $(ECO_RESULTS)/6_final.odb
 WAIT_FOR_ECO = while [ ! -f build/eco/flow.status ]; do sleep 30; done; test "$$(cat build/eco/flow.status)" = 0
 signoff:
@@ -105,6 +106,9 @@ signoff:
 		test "$$(cat build/$$part/flow.status)" = 0 || { status=1; echo "flow failed: build/$$part/flow.log"; }; \
 		test "$$(cat build/$$part/release.status)" = 0 || { status=1; echo "release failed: build/$$part/release.log"; }; \
 	done; \
+	mkdir -p build/bist/reports; \
+	python3 scripts/views_compare.py build/views build/views_bist >build/bist/reports/views_compare.txt || \
+		{ status=1; echo "views compare failed (build/bist/reports/views_compare.txt)"; }; \
 	tail -n 40 build/g115/release.log build/compact/release.log build/bist/release.log; \
 	exit $$status
 
