@@ -276,3 +276,15 @@ deck's markers, and area the standard-cell area.
      - not run
      - not read
      - r25_bist_diodes.rst
+   * - r26
+     - 9a1bfb5
+     - release run: SIGNOFF PASS for release 1.0, the ECO (1.1), the grade (1.2) and the derivative (1.3), own checks
+       and views passed on 1.1 to 1.3; the self-test release's flow stopped in its antenna repair after routing
+       reached 0 violations; t28 trial to global route
+     - +0.848 (sign-off, 1.0), +0.840 (1.1), +0.483 (1.2), +0.970 (1.3); self-test: +1.171 (placement)
+     - 0.00
+     - +0.029 / +0.101 / +0.051 / +0.018 (sign-off, fast)
+     - 0
+     - 0 router (self-test release, before antenna repair)
+     - not read
+     - r26_release_1_4.rst

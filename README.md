@@ -66,7 +66,17 @@ the flow and the release targets are in place. It is not signed off:
 * Run r25 made the SRAM-input diodes one a net and SRAM with a design repair after them, which removed the SRAM-input
   slew misses that drew out r24's routing, at global route (runs/r25_bist_diodes.rst).
 
-The figures below are r22's unless the source names r23.
+* Run r26, `make signoff` on a fresh clone of commit 9a1bfb5 (runs/r26_release_1_4.rst), gave SIGNOFF PASS for
+  `antlia_sce`, `antlia_sce_eco`, `antlia_sce_115` and `antlia_sce_compact`, with own checks and views passed on
+  releases 1.1 to 1.3. The self-test release's clock nets now route on Metal3 to Metal5 (third attempt at the routed
+  `clk` mean; the global route's estimate puts it within 50 ps, not yet read on a routed extraction). Its detailed
+  routing took five and a half hours on a congested spot beside the controller (x 1,300 to 1,450 um, y 550 to
+  750 um, 71% cell area), and the run was stopped at the landing, before the self-test release's sign-off. A
+  controller region at 35% utilization (trial t28) lowers that spot to 65% at global route; not routed yet.
+* The project's SRAM model now checks the select rule in every simulation (commit e6a80c9): mutants 29 of 30 and
+  19 of 20 caught in `make bist-test`, survivors 20 and 100 (doc/verification.rst, SRAM self-test).
+
+The figures below are r22's unless the source names r23 or r26.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -76,7 +86,7 @@ The figures below are r22's unless the source names r23.
 | Model equal to the kit's | equal outputs | 3 x 200,000 random cycles equal; each fault class changes the output | `make bist-model-test` |
 | Planted faults | each caught | compare bit: 2 of 12 runs fail; background bit: 4 of 12 runs fail | BIST bench on the patched RTL |
 | Setup at the slow corner, 9.708 ns | WNS >= 0 | -1.648 ns on the cycle counter, 10 endpoints (RTL corrected in ed334d3, not laid out); r22: -1.156 ns, `u_bist.element[0]` to `u_bist.address[9]` (RTL corrected in 6b0a75d) | sign-off of r24's database at 7de13e8, started by hand; sign-off, r22 |
-| Placed setup | within 5% of the period (-0.485 ns) | +0.382 ns, on the controller's cycle counter (r22: +1.033 ns) | grade timing report with the sign-off's case analysis, r23 at 6b0a75d (RTL) and 7de13e8 (flow) |
+| Placed setup | within 5% of the period (-0.485 ns) | +1.171 ns (r23: +0.382 ns on the cycle counter) | grade timing report with the sign-off's case analysis, r26 at 9a1bfb5 |
 | Global route | no overflow, clean pin edges | 0 overflow on every layer; strips 52 to 65% on Metal2, 69 to 78% on Metal3, no gcell over 100% | r23, `runs/r23/congestion_map.png` (r24 identical up to this stage) |
 | Mean clock arrival | within 50 ps of release 1.1's | routed, r22: `clk` +0.077 ns slow (miss), +0.030 ns fast; `cfg_clk` -0.003 / -0.007 ns. Tree stage, r23: `clk` +0.014 / +0.010 ns, `cfg_clk` -0.009 / -0.009 ns (placement estimate; routed not measured) | own clock report, r22; tree stage's log, r23 |
 | Clock insertion and skew, `A_BIST_CLK` included | <= 2.7 ns, <= 0.6 ns | 2.549 ns, 0.542 ns; `A_BIST_CLK` within 0.090 ns of `A_CLK` at every SRAM | the same |
