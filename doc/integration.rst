@@ -482,8 +482,8 @@ period:
 #. Clear the run enable (CONTROL = 0) if it was set, and read STATUS until bits 1 and 2 (pass busy, clear busy)
    are clear. No window end may wait in the input register, so stop ``evt_window_end`` words beforehand.
 #. Write 0xB1570001 to BIST_CONTROL (0x30).
-#. Read BIST_STATUS (0x31) until bit 1 (DONE) is set, after 24,582 ``clk`` cycles (0.239 ms at 9.708 ns) when no
-   event was in flight. Bit 3 (REFUSED) set means that the start was refused: go back to step 2.
+#. Read BIST_STATUS (0x31) until bit 1 (DONE) is set, after about 24,582 ``clk`` cycles (0.239 ms at 9.708 ns).
+   Bit 3 (REFUSED) set means that the start was refused: go back to step 2.
 #. Bit 2 (FAIL) clear passes every SRAM. Otherwise bits 13:8 name the failing SRAMs. For each of them write its
    number to BIST_SELECT (0x33) and read BIST_RESULT (0x34, first failing address) and BIST_BITS_LOW and
    BIST_BITS_HIGH (0x35, 0x36, failing bits of that word) for the tester's log.

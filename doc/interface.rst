@@ -195,12 +195,13 @@ Event stream
 ------------
 
 A word is transferred at a rising edge of ``clk`` where ``evt_valid`` and ``evt_ready`` are both high.
-``evt_ready`` does not depend on ``evt_valid``. The block takes at most one event every two cycles, and the source
-may offer words in every cycle. ``evt_ready`` is low
+``evt_ready`` does not depend on ``evt_valid``. Two events can be taken in consecutive cycles when the input
+register was empty before the first. Otherwise the block takes at most one event every two cycles. The source may
+offer words in every cycle. ``evt_ready`` is low
 
 * while the core is in reset and during the 1,024 cycles of initialization that follow it,
 * while the spike FIFO stalls the pipeline, and while it holds more than 28 records or more than 168 queued spikes,
-  so that ``evt_ready`` can be a flop loaded ahead of the stall,
+  not counting the word in the spike output register, so that ``evt_ready`` can be a flop loaded ahead of the stall,
 * while the input register holds an event that will not leave at the next edge, which includes a waiting window end.
 
 A window-end word waits in the input register until the previous pass and its clear are complete, the binning
@@ -237,8 +238,9 @@ Registers
 
 All registers are 32 bits wide and reset to zero on ``rst_n``, so the configuration is written again after a core
 reset. ``cfg_rst_n`` does not change them. A write to an
-address that the table does not list is acknowledged and has no effect, and a read of one returns zero. Bits that the
-table does not list read as zero and ignore writes.
+address that the table does not list is acknowledged and has no effect, and a read of one returns zero. A write to a
+read-only register is acknowledged and has no effect. Bits that the table does not list read as zero and ignore
+writes.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +256,8 @@ table does not list read as zero and ignore writes.
    * - 0x01
      - STATUS
      - read
-     - bit 0 initialized; bit 1 pass busy; bit 2 clear busy; bit 3 active count bank
+     - bit 0 initialized; bit 1 pass busy; bit 2 clear busy; bit 3 active count bank. Bits 1 and 2 are 0 during
+       initialization and during a BIST.
    * - 0x08, 0x09
      - THRESHOLD0, THRESHOLD1
      - read, write
@@ -287,6 +290,8 @@ access meets.
      - The pass of that window uses the new value.
    * - A write sampled while no pass is busy and a window end waits in the input register
      - The order is free: the pass may use the old or the new value. Reload with the run enable clear to fix it.
+   * - A write to any address in flight when a waiting window end could be swapped
+     - The swap waits until the write has reached its register, at most two cycles.
    * - A read of any register during a pass
      - Performed at once. STATUS shows the state at the core's sampling cycle.
    * - A window end that meets a pass or a clear
@@ -351,7 +356,8 @@ and 1, and 2 to 5 for membrane banks 0 to 3.
    * - 0x32
      - BIST_CYCLES
      - read
-     - bits 15:0 ``clk`` cycles from the taken start to done, of the last BIST
+     - bits 15:0 ``clk`` cycles from the taken start to done, of the last BIST. Counts up from zero while a BIST
+       runs.
    * - 0x33
      - BIST_SELECT
      - read, write

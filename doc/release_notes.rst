@@ -17,7 +17,8 @@ What the release adds (Antlia-SCE specification, SRAM built-in self-test; interf
   port from registers in the strip along the SRAM's pin edge and compares the read words locally. ``A_BIST_CLK`` is
   ``clk`` through a clock gate that is open only while the BIST port is selected.
 * March C- on a checkerboard and on the solid background with a write-mask element between them, all six SRAMs in
-  parallel in 24,582 ``clk`` cycles (0.239 ms). Each SRAM reports a fail flag, its first failing address and that
+  parallel in 24,582 ``clk`` cycles (0.239 ms) from the taken start to done with no event in flight, and in 24,581
+  when ``evt_ready`` is already low at the start. Each SRAM reports a fail flag, its first failing address and that
   word's failing bits.
 * Registers at 0x30 to 0x36, a keyed start that is refused unless the core is idle, and a drain of the event input
   and binning before the BIST port is selected. The BIST clears the counts, membranes and the active bitmap. A core
@@ -177,8 +178,7 @@ Known limits of release 1.1 are those of release 1.0 below, with these changes:
 * The waiting write of the last item of 1.0 is corrected.
 * Hold at the fast corner has 0.10 ns of slack in place of 0.029 ns.
 * Five mutants survive (9, 12, 18, 95 and 99); the ``meetings`` run catches mutant 29.
-* The acknowledge latency of the register port reaches its sixth ``cfg_clk`` edge only on the first access after
-  the first core reset, since a simulation without delays has a round trip shorter than one ``cfg_clk`` period. A
+* ``reg_ack`` rises at the fifth or sixth ``cfg_clk`` edge, depending on the phase of ``cfg_clk`` against ``clk``. A
   synchronizer that resolves late after a metastable sample is not simulated.
 * The layout's scripts for the ECO repeat the procedures of the flow's routing repair (pins of a net, locking around
   legalization), because the flow's files are frozen with release 1.0.

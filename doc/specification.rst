@@ -17,7 +17,8 @@ Function
 --------
 
 Events arrive on the ``evt_`` stream, one pixel each (column ``x`` and row ``y`` of a 128x128 sensor, and a
-polarity ``p``), at most one every two cycles. A count bank holds a 2-bit saturating count for every pixel and
+polarity ``p``), at most one every two cycles, or two in consecutive cycles when the input register was empty
+(Interface, Event stream). A count bank holds a 2-bit saturating count for every pixel and
 polarity. An event adds one to its count unless the count is already 3. An event word with ``evt_window_end``
 set carries no pixel and closes the window.
 
@@ -156,6 +157,8 @@ The spike FIFO holds records of one position each (``x``, ``y`` and an 8-bit cha
 per pass. Each lane writes at most one record per cycle, and a record is written only when at least one channel
 fires. The serializer sends one spike per cycle, channels ascending within a record, lane A's record before lane
 B's. The FIFO counts its records (capacity 32) and its queued spikes (limit 200, a window-end record counting as one).
+Neither count includes the word in the spike output register. A spike leaves the spike count when it is loaded into
+that register, and a record leaves the record count with its last spike.
 A registered stall is set when either count, with the writes that can still arrive before the stall acts, would pass
 its limit. The stall drives the enable of every pipeline clock gate and the MEN of all six SRAMs in the same cycle,
 binning included, and ``evt_ready`` falls with it. A stalled SRAM keeps its read data, because the macro's output
@@ -166,7 +169,10 @@ Throughput
 
 A fully occupied pass issues all 128 output tiles, which takes 128 x 16 = 2,048 cycles plus the pipeline fill and
 the drain of the FIFO. The workload run measures 2,068 cycles, of which 8 or 9 pass before the first pair and the
-rest after the last pair. The pass time is counted from the acceptance of a window end that finds the block idle to the
+rest after the last pair. At the ports, the words of the first pair leave 16 or 17 cycles after the window end is
+accepted when the binning pipeline is empty, and up to 20 cycles after when the window end follows its last event at
+once and waits for the binning pipeline (Windows).
+The pass time is counted from the acceptance of a window end that finds the block idle to the
 acceptance of the window-end word on ``spk_``, with ``spk_ready`` held high. The bound is 2,299 cycles, and in a pass
 that meets it the FIFO never stalls.
 
@@ -365,8 +371,9 @@ leaves per cycle, so a queue of at most 200 spikes drains in 200 cycles, and the
 rest. The spike limit therefore keeps any pass that never stalls under 2,300 cycles, whatever the spike pattern.
 
 Records are written at up to two per cycle and leave at one per cycle or slower, so the record count is what fills
-first when single spikes arrive in both lanes. With 32 records the FIFO rides out two full tiles of single spikes
-before it stalls. The workload's peak of 8 queued spikes and 6 records lies far inside both limits, so its passes
+first when single spikes arrive in both lanes. With 32 records the FIFO rides out 29 cycles of single spikes in both
+lanes (58 records) before it stalls, so two full tiles of single spikes stall it for three cycles.
+The workload's peak of 8 queued spikes and 6 records lies far inside both limits, so its passes
 never stall.
 
 A pass of back-to-back full windows is followed by its clear of 1,024 words, so the sustained rate is one full
@@ -760,7 +767,8 @@ through the register port. It is a drop-in for release 1.1 in the same chip. Rel
    * - power
      - at the workload, at most 50.3 mW
    * - BIST time
-     - 24,576 access cycles, 24,582 ``clk`` cycles from the taken start to done with no event in flight
+     - 24,576 access cycles, 24,582 ``clk`` cycles from the taken start to done with no event in flight, and 24,581
+       when ``evt_ready`` is already low at the start
 
 Algorithm
 ~~~~~~~~~

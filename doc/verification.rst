@@ -73,13 +73,11 @@ THRESHOLD or a WEIGHT register must also start with no pass open and no window e
 
 Each run prints how many checked accesses were acknowledged at each edge, and at which eighth of the ``clk`` period
 after a ``clk`` edge the ``cfg_clk`` edge that registered ``reg_req`` fell. A latency outside the fifth and sixth
-edges fails the run; the check was seen to fail with the range narrowed to the sixth edge alone. In steady state the
-round trip (three core cycles and one of alignment, at most 38.8 ns) is shorter than one ``cfg_clk`` period, so a
-simulation without delays gives the fifth edge. The sixth is seen on the first access after the first core reset,
-while the ``cfg_clk`` side of the acknowledge synchronizer leaves reset (``ready_alternate``, ``cfg_reset`` and
-``meetings``). A synchronizer flop that resolves the other way after a metastable sample cannot be produced in this
-simulation. The release 1.0 bench also saw every alignment within a run, because 40 ns is not a multiple of the
-core period, and reached only the fifth edge.
+edges fails the run; the check was seen to fail with the range narrowed to the sixth edge alone. Which of the two
+edges an access on a free core reaches depends on the phase of ``cfg_clk`` against ``clk``, and the bench's runs
+see the sixth on the first access after the first core reset, while the ``cfg_clk`` side of the acknowledge
+synchronizer leaves reset (``ready_alternate``, ``cfg_reset`` and ``meetings``). A synchronizer flop that resolves
+the other way after a metastable sample cannot be produced in this simulation.
 
 Runs
 ----

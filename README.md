@@ -82,7 +82,7 @@ The figures below are r22's unless the source names r23 or r26.
 |---|---|---|---|
 | Function, locked testbench | unchanged, bit and cycle exact | 16 of 16 bench items on the RTL, 24 of 24 gate-level runs on the synthesized and routed netlists | sign-off, r22 |
 | BIST bench, twelve runs | pass on RTL and routed netlist | 12 of 12 on the RTL and 12 of 12 on the routed netlist | `bist/tb/run.sh`, r22 at 6b0a75d (RTL) and on r22's database |
-| BIST time | <= 30,000 `clk` cycles | 24,582 (0.239 ms), 24,587 with an event in flight at the start | BIST bench, `FIGURE bist_cycles` |
+| BIST time | <= 30,000 `clk` cycles | 24,582 (0.239 ms) with no event in flight, 24,581 when `evt_ready` is already low at the start, 24,585 to 24,588 with events in flight at the start | BIST bench, `FIGURE bist_cycles` (24,582 and 24,587); the other counts are not measured by the project's benches |
 | Model equal to the kit's | equal outputs | 3 x 200,000 random cycles equal; each fault class changes the output | `make bist-model-test` |
 | Planted faults | each caught | compare bit: 2 of 12 runs fail; background bit: 4 of 12 runs fail | BIST bench on the patched RTL |
 | Setup at the slow corner, 9.708 ns | WNS >= 0 | -1.648 ns on the cycle counter, 10 endpoints (RTL corrected in ed334d3, not laid out); r22: -1.156 ns, `u_bist.element[0]` to `u_bist.address[9]` (RTL corrected in 6b0a75d) | sign-off of r24's database at 7de13e8, started by hand; sign-off, r22 |
@@ -217,8 +217,7 @@ Open items and known limits:
 * Five mutants survive (9, 12, 18, 95 and 99) in both macros. No port behaviour that the specification fixes can
   show them, as the verification document explains under Mutants. One branch of 182 is not covered, the
   `test_mode` arm of the reset synchronizer.
-* The acknowledge latency of the register port reaches its sixth `cfg_clk` edge only on the first access after the
-  first core reset, because a simulation without delays has a round trip shorter than one `cfg_clk` period.
+* `reg_ack` rises at the fifth or sixth `cfg_clk` edge, depending on the phase of `cfg_clk` against `clk`.
 * In the 103 MHz macro the spike FIFO stands in the middle of the band, and `spk_ready` has 0.99 ns of slack, the
   least of any port. The grade fences it at the east end (specification, Speed grade at 115 MHz).
 * Some west input pins of the 103 MHz macro have no antenna diode inside the block, and the block's own Metal3 on
