@@ -10,13 +10,15 @@ BIST_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/bist/co
 .PHONY: bist-sources bist-cases bist-model-test bist-test bist-function bist-synth bist-floorplan bist-place bist-cts \
 	bist-grt bist-route bist-finish bist-early bist-signoff bist-reports
 
-# the frozen sources, release 1.1's patch, then this release's patch and its new modules
+# the frozen sources, release 1.1's patch, its SRAM enables held low during the core reset, then this release's patch
+# and its new modules
 # Release 1.1's, the grade's and the derivative's staged copies are never written.
 bist-sources:
 	rm -rf build/bist/staging
 	mkdir -p build/bist/staging $(BIST_SOURCES)
 	cp -r rtl tb model tests build/bist/staging/
 	patch -s -d build/bist/staging -p1 --no-backup-if-mismatch < eco/release_1_1.patch
+	patch -s -d build/bist/staging -p1 --no-backup-if-mismatch < eco/sram_reset.patch
 	patch -s -d build/bist/staging -p1 --no-backup-if-mismatch < bist/release_1_4.patch
 	cp bist/rtl/*.sv build/bist/staging/rtl/
 	rsync -rc --delete build/bist/staging/ $(BIST_SOURCES)/

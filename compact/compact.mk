@@ -11,12 +11,13 @@ COMPACT_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/comp
 	compact-grt compact-route compact-finish compact-early compact-check-floorplan compact-signoff \
 	compact-reports
 
-# the frozen sources, then release 1.1's patch; release 1.1's and the grade's staged copies are never written
+# the frozen sources, then release 1.1's patch and its SRAM reset repair; release 1.1's and the grade's staged copies are never written
 compact-sources:
 	rm -rf build/compact/staging
 	mkdir -p build/compact/staging $(COMPACT_SOURCES)
 	cp -r rtl tb model tests build/compact/staging/
 	patch -s -d build/compact/staging -p1 --no-backup-if-mismatch < eco/release_1_1.patch
+	patch -s -d build/compact/staging -p1 --no-backup-if-mismatch < eco/sram_reset.patch
 	rsync -rc --delete build/compact/staging/ $(COMPACT_SOURCES)/
 
 # The locked bench of release 1.1 reads its cases from release 1.1's staged copy, and the derivative's must equal them.

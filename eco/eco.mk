@@ -53,3 +53,34 @@ eco: eco-patch
 
 eco-signoff:
 	signoff run $(ECO_CONFIG) --out build/signoff/eco -j $(SIGNOFF_JOBS) --record
+
+SRAM_RESET_TEST := build/sram_reset_test
+
+.PHONY: sram-reset-test
+
+# release 1.1 with and without the SRAM reset repair, each staged in a folder of its own
+# The check must fail on the first with SRAM accesses counted while rst_n is low, and pass on the second.
+sram-reset-test:
+	rm -rf $(SRAM_RESET_TEST)
+	for copy in unmended mended; do \
+		mkdir -p $(SRAM_RESET_TEST)/$$copy && cp -r rtl tb model tests $(SRAM_RESET_TEST)/$$copy/ && \
+		patch -s -d $(SRAM_RESET_TEST)/$$copy -p1 --no-backup-if-mismatch < eco/release_1_1.patch || exit 1; \
+	done
+	patch -s -d $(SRAM_RESET_TEST)/mended -p1 --no-backup-if-mismatch < eco/sram_reset.patch
+	SOURCES=$(SRAM_RESET_TEST)/unmended scripts/sram_reset_check.sh >$(SRAM_RESET_TEST)/unmended.log 2>&1 & \
+	SOURCES=$(SRAM_RESET_TEST)/mended scripts/sram_reset_check.sh >$(SRAM_RESET_TEST)/mended.log 2>&1; \
+	mended=$$?; wait $$!; unmended=$$?; \
+	echo "release 1.1 without the repair (exit status $$unmended):"; sed 's/^/  /' $(SRAM_RESET_TEST)/unmended.log; \
+	echo "release 1.1 with the repair (exit status $$mended):"; sed 's/^/  /' $(SRAM_RESET_TEST)/mended.log; \
+	status=0; \
+	if [ $$unmended -eq 0 ] || \
+		! grep -Eq '^sram reset check: .*, [1-9][0-9]* SRAM accesses with rst_n low' $(SRAM_RESET_TEST)/unmended.log; then \
+		echo "FAIL the check does not count SRAM accesses with rst_n low on release 1.1 without the repair"; status=1; \
+	fi; \
+	if [ $$mended -ne 0 ]; then \
+		echo "FAIL the check fails on release 1.1 with the repair"; status=1; \
+	fi; \
+	if [ $$status -eq 0 ]; then \
+		echo "PASS the check fails without the SRAM reset repair and passes with it"; \
+	fi; \
+	exit $$status

@@ -10,13 +10,14 @@ G115_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/grade11
 .PHONY: g115-sources g115-cases g115-test g115-function g115-synth g115-place g115-cts g115-grt g115-route g115-finish g115-early \
 	g115-pins g115-signoff
 
-# the frozen sources, release 1.1's patch, then the grade's timing patch where there is one
+# the frozen sources, release 1.1's patch and its SRAM reset repair, then the grade's timing patch where there is one
 # Release 1.1's staged copy is never written. Files are replaced only where their content changed.
 g115-sources:
 	rm -rf build/g115/staging
 	mkdir -p build/g115/staging $(G115_SOURCES)
 	cp -r rtl tb model tests build/g115/staging/
 	patch -s -d build/g115/staging -p1 --no-backup-if-mismatch < eco/release_1_1.patch
+	patch -s -d build/g115/staging -p1 --no-backup-if-mismatch < eco/sram_reset.patch
 	if [ -f grade115/timing.patch ]; then \
 		patch -s -d build/g115/staging -p1 --no-backup-if-mismatch < grade115/timing.patch; fi
 	rsync -rc --delete build/g115/staging/ $(G115_SOURCES)/

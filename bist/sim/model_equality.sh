@@ -10,17 +10,25 @@ if [ ! -f "$kit_core" ]; then
 fi
 mkdir -p "$build"
 
-# bench
-if ! verilator --binary --timing -j 3 -Wno-fatal --timescale 1ns/1ps --top-module sram_fault_model_tb \
-  --Mdir "$build/obj" "$root/bist/sim/sram_fault_model_tb.sv" "$root/bist/sim/sram_fault_model.v" "$kit_core" \
-  >"$build/build.log" 2>&1; then
-  echo "FAIL bench not built (see $build/build.log)"
-  exit 1
-fi
+# benches, the second with the model watching the bench's reset
+build_bench() {
+  local folder=$1
+  shift
+  if ! verilator --binary --timing -j 3 -Wno-fatal --timescale 1ns/1ps --top-module sram_fault_model_tb "$@" \
+    --Mdir "$build/$folder" "$root/bist/sim/sram_fault_model_tb.sv" "$root/bist/sim/sram_fault_model.v" "$kit_core" \
+    >"$build/$folder.log" 2>&1; then
+    echo "FAIL bench not built (see $build/$folder.log)"
+    exit 1
+  fi
+}
+build_bench obj
+build_bench obj_reset -DSRAM_RESET_N=sram_fault_model_tb.reset_n
 bench=$build/obj/Vsram_fault_model_tb
 
-# A run ends equal (exit 0 and EQUAL), mismatch (MISMATCH and a nonzero exit) or refused (a
-# plusarg check stopped it), and the model says whether it armed a fault in u_project.
+# A run ends equal (exit 0 and EQUAL), mismatch (MISMATCH and a nonzero exit), refused (a
+# plusarg check stopped it), select or reset (the model's rule checks), and the model says whether it
+# armed a fault in u_project. A reset access is reported at the end of a run that never leaves the reset,
+# with exit status 0, so its message alone decides.
 runs=0
 failures=0
 run() {
@@ -28,11 +36,13 @@ run() {
   local expected=$2
   shift 2
   local log=$build/$name.log
-  echo "run $name: Vsram_fault_model_tb $*"
+  echo "run $name: ${bench#$build/} $*"
   timeout 60 "$bench" "$@" >"$log" 2>&1
   local status=$?
   local outcome=other
-  if [ "$status" -eq 0 ] && grep -q '^EQUAL ' "$log"; then
+  if grep -q 'sram reset access: .* in .*u_project' "$log"; then
+    outcome=reset
+  elif [ "$status" -eq 0 ] && grep -q '^EQUAL ' "$log"; then
     outcome=equal
   elif [ "$status" -ne 0 ] && grep -q '^MISMATCH ' "$log"; then
     outcome=mismatch
@@ -44,7 +54,8 @@ run() {
   if grep -q '^sram fault: .* in .*u_project' "$log"; then
     outcome="$outcome, fault armed"
   fi
-  grep -E '^(sram fault|mix|EQUAL|MISMATCH)|%Fatal' "$log" | sed -e 's/^.*%Fatal: [^ ]* /fatal /' -e 's/^/  /'
+  grep -E '^(sram fault|mix|EQUAL|MISMATCH)|%Fatal|%Error: .*sram reset' "$log" \
+    | sed -e 's/^.*%Fatal: [^ ]* /fatal /' -e 's/^.*%Error: [^ ]* /error /' -e 's/^/  /'
   runs=$((runs + 1))
   if [ "$outcome" != "$expected" ]; then
     echo "FAIL $name: expected $expected, got $outcome with status $status (see $log)"
@@ -77,6 +88,14 @@ run no_alias refused +sram_macro=u_project +sram_fault=alias +sram_address=5 +sr
 
 # the select rule: a port change with a read on the newly selected port must stop the run in both models' bench
 run select_violation select +seed=5 +cycles=20000 +select_violation
+
+# reset accesses: ignored unless the model watches a reset, and then an enable on either port must stop the run
+run reset_unwatched equal +seed=6 +cycles=20000 +reset_access
+bench=$build/obj_reset/Vsram_fault_model_tb
+run reset_quiet equal +seed=6 +cycles=20000 +reset_quiet
+run reset_access reset +seed=6 +cycles=20000 +reset_access
+run reset_bist_access reset +seed=6 +cycles=20000 +reset_bist_access
+run reset_open reset +seed=6 +cycles=20000 +reset_access +reset_open
 
 # verdict
 if [ "$failures" -ne 0 ]; then

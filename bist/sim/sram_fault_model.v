@@ -121,6 +121,39 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
   end
 `endif
 
+  // accesses during a reset
+  // The macro has no reset pin, so a bench names the active-low reset to watch by defining SRAM_RESET_N as its
+  // hierarchical name (for example +define+SRAM_RESET_N=top_tb.rst_n). Every A_CLK edge with A_MEN or A_BIST_MEN
+  // not low while that reset is low is counted, and the run stops at the reset's release, or at its end, if any was.
+`ifndef SYNTHESIS
+`ifdef SRAM_RESET_N
+  integer  reset_accesses = 0;
+  realtime reset_first_access = 0.0;
+
+  always @(posedge A_CLK) begin
+    if (`SRAM_RESET_N === 1'b0 && (A_MEN !== 1'b0 || A_BIST_MEN !== 1'b0)) begin
+      if (reset_accesses == 0)
+        reset_first_access = $realtime;
+      reset_accesses = reset_accesses + 1;
+    end
+  end
+
+  always @(posedge `SRAM_RESET_N) begin
+    if (reset_accesses != 0)
+      $fatal(1, "sram reset access: A_MEN or A_BIST_MEN high at %0d A_CLK edges during a reset, the first at %0t, in %m",
+             reset_accesses, reset_first_access);
+  end
+
+  // An error after $finish leaves the exit status at 0 in Verilator, so this message is what fails a run that ends
+  // in reset.
+  final begin
+    if (reset_accesses != 0)
+      $error("sram reset access: A_MEN or A_BIST_MEN high at %0d A_CLK edges during a reset, the first at %0t, in %m",
+             reset_accesses, reset_first_access);
+  end
+`endif
+`endif
+
   // plusarg decoding
   // It is left out when SYNTHESIS is defined because Yosys has no $value$plusargs, and Yosys
   // then reads a fault-free memory.

@@ -49,6 +49,9 @@ module sram_fault_model_tb;
   reg        read_issued = 1'b0;
   reg [2:0]  issued_kind = IDLE;
 
+  // reset that the project model watches when it is built with SRAM_RESET_N
+  reg        reset_n = 1'b1;
+
   always @(posedge clk) begin
     bist_en     <= next_bist_en;
     bist_clock  <= next_bist_clock;
@@ -285,6 +288,10 @@ module sram_fault_model_tb;
   integer cycle = 0;
   integer phase;
   logic   violate;
+  logic   reset_quiet;
+  logic   reset_access;
+  logic   reset_bist_access;
+  logic   reset_open;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))
@@ -292,6 +299,10 @@ module sram_fault_model_tb;
     if (!$value$plusargs("cycles=%d", cycles))
       cycles = 200000;
     violate = $test$plusargs("select_violation");
+    reset_quiet = $test$plusargs("reset_quiet");
+    reset_access = $test$plusargs("reset_access");
+    reset_bist_access = $test$plusargs("reset_bist_access");
+    reset_open = $test$plusargs("reset_open");
     state = 64'h9E37_79B9_7F4A_7C15 ^ {32'd0, seed};
     $display("seed %0d, %0d cycles", seed, cycles);
 
@@ -308,6 +319,24 @@ module sram_fault_model_tb;
     @(negedge clk);
     next_men = 1'b0;
     next_wen = 1'b0;
+
+    // a reset of 16 cycles with both enables low, or with one functional read or one A_BIST_MEN pulse in it, and
+    // with +reset_open never released
+    if (reset_quiet || reset_access || reset_bist_access) begin
+      @(negedge clk);
+      reset_n = 1'b0;
+      for (int step = 0; step < 16; step++) begin
+        @(negedge clk);
+        issue(step == 8 && reset_access ? READ : IDLE, 1'b1);
+        if (step == 8 && reset_bist_access)
+          next_bist_men = 1'b1;
+      end
+      @(negedge clk);
+      issue(IDLE, 1'b1);
+      repeat (2)
+        @(negedge clk);
+      reset_n = !reset_open;
+    end
 
     // random traffic with port changes
     while (cycle < cycles) begin

@@ -16,6 +16,14 @@ module antlia_sce_bist_tb;
   // the whole test with no event in flight, from the taken start to done
   localparam int BIST_CYCLES_IDLE = 24582;
 
+  // Edges at which A_BIST_EN rises and falls, counted from the edge at which evt_ready falls for a start taken on an
+  // idle core: two cycles with every A_MEN low before the rise, and done two edges after the fall.
+  localparam int SELECT_RISE = 2;
+  localparam int SELECT_FALL = BIST_CYCLES_IDLE - 2;
+
+  // a core reset of about the initialization's length with the block idle
+  localparam int LONG_RESET_CYCLES = 1030;
+
   // An event taken in the cycle after the start is binned before entry, which takes five cycles, or six when
   // it waits for a read slot.
   localparam int DRAIN_CYCLES = 6;
@@ -118,6 +126,7 @@ module antlia_sce_bist_tb;
   longint release_cycle;
   bit initialized_seen;
   longint initialized_cycle;
+  longint init_latency;
 
   // event source
   logic [15:0] event_queue [COMMAND_DEPTH];
@@ -235,6 +244,7 @@ module antlia_sce_bist_tb;
       if (cycle - release_cycle < INIT_CYCLES) fail($sformatf("evt_ready high %0d cycles after the core reset", cycle - release_cycle));
       initialized_seen = 1;
       initialized_cycle = cycle;
+      if (init_latency < 0) init_latency = cycle - release_cycle;
     end
     if (end_held && evt_ready) end_held = 0;
 
@@ -524,6 +534,17 @@ module antlia_sce_bist_tb;
 
   task automatic core_reset(int cycles);
     @(posedge clk);
+    hold_core_reset(cycles);
+  endtask
+
+  // asserted a quarter period after the given edge, which is the last edge outside the reset
+  task automatic core_reset_after(longint last_edge, int cycles);
+    if (cycle >= last_edge) fail($sformatf("a core reset meant for edge %0d came at edge %0d", last_edge, cycle));
+    wait (cycle == last_edge);
+    hold_core_reset(cycles);
+  endtask
+
+  task automatic hold_core_reset(int cycles);
     #(period_ns / 4.0);
     rst_n = 0;
     initialized_seen = 0;
@@ -538,6 +559,24 @@ module antlia_sce_bist_tb;
   task automatic wait_initialized();
     wait (initialized_seen);
     @(negedge clk);
+  endtask
+
+  // initialization after a later reset takes exactly as long as after the first one
+  task automatic wait_reinitialized(string what);
+    wait_initialized();
+    if (initialized_cycle - release_cycle != init_latency) begin
+      fail($sformatf("evt_ready rose %0d cycles after %s, %0d after the first reset", initialized_cycle - release_cycle,
+                     what, init_latency));
+    end
+    $display("evt_ready rose %0d cycles after %s", initialized_cycle - release_cycle, what);
+  endtask
+
+  // every BIST register zero in the first access after a reset and later
+  task automatic check_bist_reset(string what);
+    logic [31:0] value;
+    reg_access(0, BIST_STATUS, 0, value, 1);
+    if (value !== 0) fail($sformatf("BIST_STATUS reads %08h in the first access after %s", value, what));
+    check_bist_zero({"after ", what});
   endtask
 
   // runs
@@ -739,23 +778,77 @@ module antlia_sce_bist_tb;
     core_reset(8);
 
     // the first access after the reset is held and performed
-    reg_access(0, BIST_STATUS, 0, value, 1);
-    if (value !== 0) fail($sformatf("BIST_STATUS reads %08h in the first access after the core reset", value));
-    check_bist_zero("after a core reset during a BIST");
+    check_bist_reset("a core reset during a BIST");
     for (int m = 1; m < 6; m++) begin
       reg_write(BIST_SELECT, m);
       check_read(BIST_RESULT, 0, "after a core reset during a BIST");
       check_read(BIST_BITS_LOW, 0, "after a core reset during a BIST");
       check_read(BIST_BITS_HIGH, 0, "after a core reset during a BIST");
     end
-    wait_initialized();
-    if (initialized_cycle - release_cycle > INIT_CYCLES + 16) begin
-      fail($sformatf("evt_ready rose %0d cycles after the core reset", initialized_cycle - release_cycle));
-    end
-    $display("evt_ready rose %0d cycles after the core reset", initialized_cycle - release_cycle);
+    wait_reinitialized("a core reset during a BIST");
     run_case("core_reset_3");
     check_read(BIST_STATUS, 0, "after a window");
     check_read(BIST_CYCLES, 0, "after a window");
+  endtask
+
+  // Resets at the end of a BIST, at its start and after done. The SRAM model stops the run on an enable at an edge
+  // while rst_n is low, and on an A_BIST_EN change with an enable high at the edge before or after.
+  task automatic run_end_reset();
+    logic [31:0] value;
+    longint request_cycle;
+    wait_initialized();
+
+    // in the cycle before A_BIST_EN falls, the cycle after and the next one
+    for (int offset = -1; offset <= 1; offset++) begin
+      request_cycle = cycle;
+      reg_write(BIST_CONTROL, START);
+      if (ready_fall < request_cycle) fail("evt_ready did not fall after a taken start");
+      core_reset_after(ready_fall + SELECT_FALL + offset, 8);
+      $display("core reset after edge %0d of the BIST, A_BIST_EN falls at edge %0d", SELECT_FALL + offset, SELECT_FALL);
+      check_bist_reset("a core reset at the end of a BIST");
+      wait_reinitialized("a core reset at the end of a BIST");
+    end
+
+    // In the cycle after A_BIST_EN rises the start's write is not yet acknowledged, so the reset may catch it and
+    // the write is then performed again, during initialization, and refused.
+    request_cycle = cycle;
+    fork
+      reg_write(BIST_CONTROL, START);
+    join_none
+    wait (ready_fall >= request_cycle);
+    core_reset_after(ready_fall + SELECT_RISE, 8);
+    $display("core reset after edge %0d of the BIST, A_BIST_EN rises at edge %0d", SELECT_RISE, SELECT_RISE);
+    wait (!port_busy);
+    read_now(BIST_STATUS, value);
+    if (value !== 0 && value !== REFUSED) fail($sformatf("BIST_STATUS reads %08h after a core reset at the start of a BIST", value));
+    $display("core reset at the start of a BIST, BIST_STATUS reads %08h", value);
+    for (int a = 8'h32; a <= 8'h3f; a++) check_read(8'(a), 0, "after a core reset at the start of a BIST");
+    wait_reinitialized("a core reset at the start of a BIST");
+
+    // just after done
+    request_cycle = cycle;
+    reg_write(BIST_CONTROL, START);
+    wait (ready_fall >= request_cycle && ready_rise > ready_fall);
+    if (ready_rise - ready_fall != BIST_CYCLES_IDLE) fail($sformatf("evt_ready was low for %0d cycles", ready_rise - ready_fall));
+    core_reset_after(ready_rise + 1, 8);
+    check_bist_reset("a core reset after a BIST");
+    wait_reinitialized("a core reset after a BIST");
+    run_case("core_reset_3");
+  endtask
+
+  // The block is idle and initialized, with membranes and configuration left by a case, and the core reset lasts
+  // about as long as initialization, which must start only at its release.
+  task automatic run_idle_reset();
+    logic [31:0] value;
+    wait_initialized();
+    run_case("core_reset_2");
+    core_reset(LONG_RESET_CYCLES);
+    reg_access(0, STATUS, 0, value, 1);
+    if (value !== 0) fail($sformatf("STATUS reads %08h in the first access after a long core reset", value));
+    wait_reinitialized("a long core reset");
+    check_read(CONTROL, 0, "after a long core reset");
+    check_bist_zero("after a long core reset");
+    run_case("core_reset_3");
   endtask
 
   initial begin
@@ -765,6 +858,7 @@ module antlia_sce_bist_tb;
     release_cycle = 0;
     initialized_seen = 0;
     initialized_cycle = 0;
+    init_latency = -1;
     queue_head = 0;
     queue_tail = 0;
     stream_on = 0;
@@ -826,6 +920,14 @@ module antlia_sce_bist_tb;
       "core_reset": begin
         ready_percent = 80;
         run_core_reset();
+      end
+      "end_reset": begin
+        ready_percent = 80;
+        run_end_reset();
+      end
+      "idle_reset": begin
+        ready_percent = 80;
+        run_idle_reset();
       end
       default: fail({"unknown test ", test_name});
     endcase
