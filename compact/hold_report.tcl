@@ -2,12 +2,11 @@
 # The ten least hold endpoints at the fast corner (CORNER=slow for the slow one) on the sign-off's extraction and
 # effective constraints, each with what launches and captures it; the three least paths follow in full.
 # SRAM_ONLY=1 restricts the list to SRAM inputs.
-set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "fast"}]
 set libraries {fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C}
   slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C}}
 lassign [dict get $libraries $corner] cells sram
-read_liberty [file join $platform lib $cells.lib]
+read_liberty [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_stdcell lib $cells.lib]
 read_liberty [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram lib $sram.lib]
 foreach name {ODB SPEF SDC} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {

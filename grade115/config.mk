@@ -2,6 +2,14 @@
 # Every setting of the 103 MHz flow holds unless it is set again below; the flow's own hooks are reused unchanged
 # by path, and the grade's hooks source them where they add to them.
 include $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk
+
+# The kit's cell Liberty (revision 0.1.4) at every corner, as the sign-off reads it: it gives each input pin a
+# capacitance range where the platform's copy (0.1.3) gives one value, and the timer takes the upper end for late
+# paths and the lower for early ones.
+KIT_CELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES = $(KIT_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(KIT_CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(KIT_CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 GRADE_ROOT := $(PROJECT_ROOT)/grade115
 export FLOW_SCRIPTS
 export GRADE_SCRIPTS = $(GRADE_ROOT)

@@ -3,7 +3,7 @@
 # stall registers' fanout, and where the fenced units stand. Without SPEF it reads the placement estimate with ideal
 # clocks; with SPEF (the sign-off extraction of a routed database) it reads propagated clocks.
 set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
-read_liberty [file join $platform lib sg13g2_stdcell_slow_1p08V_125C.lib]
+read_liberty [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_stdcell lib sg13g2_stdcell_slow_1p08V_125C.lib]
 read_liberty [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram lib \
   RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib]
 read_db $::env(ODB)

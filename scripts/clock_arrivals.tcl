@@ -6,7 +6,7 @@ set corner slow_1p08V_125C
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
-read_liberty [file join $platform lib sg13g2_stdcell_$corner.lib]
+read_liberty [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_stdcell lib sg13g2_stdcell_$corner.lib]
 read_liberty [file join $platform lib RM_IHPSG13_1P_1024x64_c2_bm_bist_$corner.lib]
 set ::clock_tree_built 1
 read_sdc [file rootname $::env(ODB)].sdc

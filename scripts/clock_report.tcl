@@ -57,7 +57,8 @@ if {![dict exists $corners $corner_name]} {
 }
 lassign [dict get $corners $corner_name] corner sram_corner
 
-set libraries [list [file join $platform lib sg13g2_stdcell_$corner.lib]]
+# the kit's cell Liberty (revision 0.1.4), as the sign-off reads it
+set libraries [list [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_stdcell lib sg13g2_stdcell_$corner.lib]]
 set macro_masters {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

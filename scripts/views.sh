@@ -10,10 +10,10 @@ views=${VIEWS:-build/views}
 log=$views/log
 design=antlia_sce
 
-# libraries as the flow and the sign-off read them
-# The cell Liberty comes from the flow's platform, which the flow and the sign-off time with. The kit's own copy
-# in $PDK_ROOT is a later revision with other delays.
-cells=$FLOW_HOME/platforms/ihp-sg13g2/lib
+# libraries as the sign-off reads them
+# The cell Liberty is the kit's (revision 0.1.4), not the flow platform's copy (0.1.3), which gives each input pin
+# one capacitance where the kit gives a range.
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 sram=RM_IHPSG13_1P_1024x64_c2_bm_bist
 layer_map=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map

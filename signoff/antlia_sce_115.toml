@@ -1,5 +1,5 @@
 # the 115 MHz grade of release 1.1, a drop-in for the 103 MHz macro
-include = ["signoff/antlia_sce_115.limits.toml", "signoff/antlia_sce.common.toml"]
+include = ["signoff/antlia_sce_115.limits.toml", "signoff/antlia_sce.common.toml", "signoff/kit_liberty.toml"]
 design = "grade115/design.json"
 
 [[mode]]

@@ -1,5 +1,5 @@
 # release 1.4: release 1.1 with the SRAM self-test, a drop-in for the 103 MHz macro
-include = ["signoff/antlia_sce_bist.limits.toml", "signoff/antlia_sce.common.toml"]
+include = ["signoff/antlia_sce_bist.limits.toml", "signoff/antlia_sce.common.toml", "signoff/kit_liberty.toml"]
 design = "bist/design.json"
 
 [[mode]]
@@ -31,15 +31,19 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 model = "bist/sim/sram_fault_model.v"
 
 # Each fault run names its fault for the SRAM model and the result that the algorithm must give for it: the SRAM
-# (0 and 1 for the count banks, 2 to 5 for the membrane banks), its first failing address and failing bits.
+# (0 and 1 for the count banks, 2 to 5 for the membrane banks), its first failing address and failing bits. The SRAM
+# model watches the bench's rst_n and stops a run on any SRAM enable during a core reset.
 [[extra_bench]]
 top = "antlia_sce_bist_tb"
 files = ["bist/tb/antlia_sce_bist_tb.sv"]
+defines = ["SRAM_RESET_N=antlia_sce_bist_tb.rst_n"]
 plusargs = [
   "+test=bist_pass",
   "+test=refusals",
   "+test=under_events",
   "+test=core_reset",
+  "+test=end_reset",
+  "+test=idle_reset",
   # bit 13 of the odd address 517 is 1 in the checkerboard, so the first read that expects 0 is the up r1
   "+test=fault +sram_fault=stuck1 +sram_macro=u_count_bank1 +sram_address=517 +sram_bit=13 +expect_macro=1 +expect_address=517 +expect_bits_low=00002000 +expect_bits_high=0",
   # the cell keeps the 1 of the up r0 w1, and the down r0 is the first read to expect 0 again
@@ -72,3 +76,10 @@ patch = "bist/faults/stuck_background_bit.patch"
 build = "make bist-sources"
 command = "bash bist/tb/run.sh build/bist/tb_fault"
 says = "BENCH FAIL"
+
+# SRAM enables left open during the core reset, which the SRAM model stops in every run
+[[fault]]
+patch = "bist/faults/sram_enable_in_reset.patch"
+build = "make bist-sources"
+command = "bash bist/tb/run.sh build/bist/tb_fault"
+says = "sram reset access"

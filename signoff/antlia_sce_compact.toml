@@ -1,5 +1,5 @@
 # the compact derivative of release 1.1 at 103 MHz, for a die slot of the same width and a lower height
-include = ["signoff/antlia_sce_compact.limits.toml", "signoff/antlia_sce.common.toml"]
+include = ["signoff/antlia_sce_compact.limits.toml", "signoff/antlia_sce.common.toml", "signoff/kit_liberty.toml"]
 design = "compact/design.json"
 
 [[mode]]

@@ -1,4 +1,4 @@
-include = ["signoff/antlia_sce.limits.toml", "signoff/antlia_sce.common.toml"]
+include = ["signoff/antlia_sce.limits.toml", "signoff/antlia_sce.common.toml", "signoff/kit_liberty.toml"]
 design = "$design"
 
 [[mode]]
