@@ -18,7 +18,9 @@ export COLLAR_HALO = 10
 export COLLAR_MIN_DEPTH = 20
 export COLLAR_UTILIZATION = 0.5
 export CONTROL_CENTRE = 1425 730
-export CONTROL_UTILIZATION = 0.5
+# At 0.5 the controller's corner reached 71% cell area and took detailed routing 15 passes and 5.5 hours (run r26).
+# At 0.35 it routed clean in 8 passes and 59 minutes (trial t29).
+export CONTROL_UTILIZATION = 0.35
 
 # clock tree: the BIST clock gates hang on their SRAM's branch
 export PRE_CTS_TCL = $(BIST_ROOT)/clock_tree.tcl
