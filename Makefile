@@ -3,7 +3,7 @@ CONFIG := signoff/antlia_sce.toml
 SIGNOFF_JOBS ?= 8
 
 .PHONY: test ci ci-parts model cases early check-floorplan own-checks signoff release-1-0 release-1-1 release-1-2 release-1-3 \
-	release-1-4 views clean
+	release-1-1-reset release-1-4 views clean
 
 # the README's test command
 test: model
@@ -17,6 +17,7 @@ cases:
 
 include flow/flow.mk
 include eco/eco.mk
+include eco/reset.mk
 include grade115/grade.mk
 include compact/compact.mk
 include bist/bist.mk
@@ -34,7 +35,7 @@ check-floorplan: place
 ci:
 	$(MAKE) -j4 --output-sync=target ci-parts FLOW_CORES=4 G115_CORES=4 COMPACT_CORES=4 SIGNOFF_JOBS=4
 
-ci-parts: test eco-test g115-function compact-function bist-function place early check-floorplan g115-early \
+ci-parts: test eco-test sram-reset-test g115-function compact-function bist-function place early check-floorplan g115-early \
 	compact-early compact-check-floorplan
 
 FINAL := $(FLOW_WORK)/results/ihp-sg13g2/antlia_sce/base/6_final.odb
@@ -48,6 +49,8 @@ CHECK_FLOW_CONFIG := flow/config.mk
 FLOORPLAN_SETTINGS :=
 MEAN_SLOW := clk 2.226 cfg_clk 1.191
 MEAN_FAST := clk 0.950 cfg_clk 0.503
+# no SRAM access while the core reset is asserted, on macros that carry the repair
+SRAM_RESET_CHECK := 1
 own-checks:
 	status=0; \
 	ODB=$(FINAL) STAGE=final FLOW_CONFIG=$(CHECK_FLOW_CONFIG) FLOORPLAN_SETTINGS=$(FLOORPLAN_SETTINGS) \
@@ -59,6 +62,7 @@ own-checks:
 	ODB=$(FINAL) openroad -exit -no_init scripts/clock_gating_share.tcl || status=1; \
 	ODB=$(FINAL) scripts/scan_shift_sim.sh || status=1; \
 	ODB=$(FINAL) scripts/reset_xcheck.sh || status=1; \
+	if [ -n "$(SRAM_RESET_CHECK)" ]; then ODB=$(FINAL) scripts/sram_reset_check.sh || status=1; fi; \
 	exit $$status
 
 # RESULTS, SIGNOFF_RUN and VIEWS point the views at another run and folder
@@ -101,6 +105,8 @@ signoff:
 	$(MAKE) eco; echo $$? >build/eco/flow.status; \
 	test "$$(cat build/eco/flow.status)" = 0 || status=1; \
 	$(MAKE) release-1-1 SIGNOFF_JOBS=4 || status=1; \
+	$(MAKE) reset-eco || status=1; \
+	$(MAKE) release-1-1-reset SIGNOFF_JOBS=4 || status=1; \
 	wait $$bist $$grade $$compact; \
 	for part in g115 compact bist; do \
 		test "$$(cat build/$$part/flow.status)" = 0 || { status=1; echo "flow failed: build/$$part/flow.log"; }; \
@@ -120,12 +126,18 @@ release-1-0: finish
 		build/reports/congestion_map.png || status=1; \
 	exit $$status
 
-# The ECO's sub-make keeps the default of 4 threads, as in runs r15 and r16.
+# Release 1.1 as released: its extraction is the start of the repair's ECO. The ECO's sub-make keeps the default
+# of 4 threads, as in runs r15 and r16.
 release-1-1:
+	signoff run $(ECO_CONFIG) --out build/signoff/eco -j $(SIGNOFF_JOBS) --record
+
+# release 1.1 with the SRAM reset repair, which replaces it
+release-1-1-reset:
 	status=0; \
-	signoff run $(ECO_CONFIG) --out build/signoff/eco -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(MAKE) own-checks FINAL=$(ECO_FINAL) SIGNOFF_PARASITICS=build/signoff/eco/parasitics || status=1; \
-	$(MAKE) views RESULTS=$(ECO_RESULTS) SIGNOFF_RUN=build/signoff/eco VIEWS=build/views || status=1; \
+	signoff run $(RESET_CONFIG) --out build/signoff/reset -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) own-checks FINAL=$(RESET_RESULTS)/6_final.odb SIGNOFF_PARASITICS=build/signoff/reset/parasitics \
+		|| status=1; \
+	$(MAKE) views RESULTS=$(RESET_RESULTS) SIGNOFF_RUN=build/signoff/reset VIEWS=build/views || status=1; \
 	exit $$status
 
 # The grade's slow-corner timing models carry the sign-off's 5% derate.
@@ -166,4 +178,4 @@ release-1-3:
 	exit $$status
 
 clean:
-	rm -rf build/signoff build/flow build/eco build/g115 build/compact build/bist build/dft
+	rm -rf build/signoff build/flow build/eco build/reset build/g115 build/compact build/bist build/dft

@@ -353,7 +353,7 @@ outputs, then requires a planted fault to make them differ and each fault class 
 of the select rule to stop the run.
 
 The BIST testbench (``bist/tb/antlia_sce_bist_tb.sv``) is an extra bench of the configuration, so coverage and
-mutants count its twelve runs. ``make bist-function``, which CI runs, also runs them on their own with
+mutants count its fourteen runs. ``make bist-function``, which CI runs, also runs them on their own with
 ``bist/tb/run.sh``, because the sign-off runs an extra bench only inside coverage and mutants.
 
 .. list-table::
@@ -381,6 +381,13 @@ mutants count its twelve runs. ``make bist-function``, which CI runs, also runs 
    * - ``core_reset``
      - a core reset about 12,000 cycles into a BIST, every BIST register zero afterwards, initialization as after
        any reset, then the ``core_reset_3`` case
+   * - ``end_reset``
+     - core resets in the cycle before ``A_BIST_EN`` falls at the end of a BIST, in the cycle after it and in the
+       next one, then at a start and just after done, each followed by every BIST register reading zero, then the
+       ``core_reset_3`` case
+   * - ``idle_reset``
+     - the ``core_reset_2`` case, a core reset held for 1,030 cycles on the idle block, then the ``core_reset_3``
+       case
 
 A mask bit stuck at 0 is never written, not even by initialization, so the first failing address of the two mask0
 runs depends on the SRAM's fill at power-up. Those runs check the failing SRAM and bit but accept any address.
@@ -391,14 +398,23 @@ Assertions are not part of the netlist, and the sign-off's mutant runs do not ev
 model checks the same rule at every ``A_CLK`` edge and stops the run on a break (``sram select rule``). That check
 holds in every simulation of the configuration, on the RTL, on the routed netlist and in the mutant runs. A change of
 ``A_BIST_EN`` between two clock edges is an asynchronous abort, which only a core reset during a BIST makes, and is
-not judged: the ``core_reset`` run makes one, with ``A_MEN`` already high at the next edge for initialization. The
+not judged: the ``core_reset`` run makes one. The
 check arms once ``A_BIST_EN`` has been low at two edges in a row, so values from before the first reset are not
 judged. ``make bist-model-test`` has a run (``select_violation``) whose first port change comes with a read on the
 newly selected port, and requires the model to stop it.
 
+No SRAM may be accessed while the core reset is asserted, because initialization writes follow its release
+(specification, Resets). With ``SRAM_RESET_N`` defined as the bench's ``rst_n``, as the configuration's BIST bench
+runs define it, the model counts every edge with ``A_MEN`` or ``A_BIST_MEN`` high while that reset is low and stops
+the run at the release (``sram reset access``). Without the SRAM reset repair all fourteen runs fail at the power-on
+reset, and with the check off ``end_reset`` still stops on the select rule in the cycle after ``A_BIST_EN`` falls.
+The model watches the ``rst_n`` pin, so the two edges after the release, while the synchronized reset is still low,
+are judged by the own check of releases 1.1 to 1.3 (``scripts/sram_reset_check.sh``) and not by the model. The
+locked bench runs the model without the define. ``make bist-model-test`` adds five runs on the define (24 in all).
+
 The configuration plants two faults in the collar. A compare bit stuck at equal (bit 13) is caught by the stuck-at
 run, and the odd bits of the background register stuck at 0 by the transition, aliasing and mask runs. Each was
-seen to fail the BIST bench's runs on the RTL (2 and 4 of 12 runs). The sign-off's faults check repeats them with
+seen to fail the BIST bench's runs on the RTL (2 and 4 of 12 runs, before the two reset runs were added). The sign-off's faults check repeats them with
 the bench's own runner, because inside coverage a failing run counts as an error and not as a failed item.
 
 The mutant draw of ``antlia_sce_bist`` counts both benches (``make bist-test``). On the RTL of commit ed334d3, before
@@ -406,7 +422,9 @@ the model checked the select rule, mutants 11, 20, 98, 100, 101 and 104 survived
 of membrane bank 2's collar high, which breaks the select rule at every BIST start and end but changes no read. With
 the model's check, 29 of 30 (all modules) and 19 of 20 (control logic) are caught, one of each set aside. Mutants
 11, 98 and 104, which hold a functional SRAM enable high as mutants 9, 95 and 99 do in releases 1.0 and 1.1, are
-now caught by the same check at a BIST's port change. Two survive, for the reasons given under Mutants:
+now caught by the same check at a BIST's port change. On the RTL with the SRAM reset repair (commit c9d633a), whose
+edit of the wrapper changed the draw, 28 of 30 and 19 of 20 are caught, one of each set aside. Three survive, for the
+reasons given under Mutants:
 
 .. list-table::
    :header-rows: 1
@@ -417,6 +435,9 @@ now caught by the same check at a BIST's port change. Two survive, for the reaso
    * - 20
      - Bit 6 of the neuron's high membrane address is inverted at every read and write.
      - As for mutant 18: the membranes are only moved to other words, the same for reads and writes.
+   * - 14
+     - The read register of ``u_membrane_bank0`` also loads in stalled cycles.
+     - As for mutant 12.
    * - 100
      - The read register of ``u_membrane_bank2`` also loads in stalled cycles.
      - As for mutant 12.

@@ -32,6 +32,11 @@ Each of the project's own scripts was run once on a deliberately damaged input, 
    * - ``scripts/reset_xcheck.sh``
      - the reset pin of ``u_spike_fifo.record_count[0]`` tied inactive
      - ``evt_ready``, ``spk_valid`` and ``spk_window_end`` unknown, ``reset x-check: 3 failures``
+   * - ``scripts/sram_reset_check.sh``
+     - release 1.1 without the SRAM reset repair (RTL, the synthesized netlist and the tree-stage database of
+       release 1.0); the repaired RTL with initialization removed; an RTL that stops early; one that does not build
+     - ``6,180 SRAM accesses with rst_n low`` (1,030 a macro) and 12 in the two cycles after the release, exit 1
+       (``make sram-reset-test`` requires it); 7 FAIL lines; ``ended before its results``; ``not built``
    * - ``model/test_sce_model.py``
      - the saturation of the membrane sum removed
      - ``FAIL test_saturation``, ``10 passed, 1 failed``, exit 1
