@@ -46,8 +46,19 @@ compact-grt: compact-cts
 compact-route: compact-cts
 	$(COMPACT_FLOW) route
 
+# then the SRAM clock delay as an ECO on the routed database, on the sign-off's extraction
+# The ECO's global route takes only the layer adjustments, since the derivative's own hook adds cells.
 compact-finish: compact-sources
 	$(COMPACT_FLOW) finish
+	signoff run $(COMPACT_CONFIG) --only parasitics --out build/signoff/compact_start -j $(SIGNOFF_JOBS)
+	cp $(COMPACT_RESULTS)/6_final.odb $(COMPACT_RESULTS)/eco_start.odb
+	cp $(COMPACT_RESULTS)/6_final.sdc $(COMPACT_RESULTS)/eco_start.sdc
+	$(COMPACT_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_sram_clock \
+		PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_adjustment.tcl \
+		ECO_PATCH=$(CURDIR)/compact/sram_clock_eco.tcl ECO_REPAIR_TCL=$(CURDIR)/compact/sram_clock_repair.tcl \
+		ECO_SPEF_SLOW=$(CURDIR)/build/signoff/compact_start/parasitics/slow_1p08V_125C.spef \
+		ECO_SPEF_FAST=$(CURDIR)/build/signoff/compact_start/parasitics/fast_1p32V_m40C.spef
+	$(COMPACT_FLOW) do-6_report do-gds
 
 compact-early: compact-place
 	signoff run $(COMPACT_CONFIG) --early $(COMPACT_RESULTS)/3_place.odb --out build/signoff/compact_early -j $(SIGNOFF_JOBS)

@@ -67,10 +67,10 @@ foreach net [$block getNets] {
 puts "eco: $removed_nets nets without pins removed"
 global_connect
 
-# new cells start at the centre of the cells that they connect to
+# new cells start at the centre of the cells that they connect to, unless the patch placed them
 set added {}
 foreach inst [$block getInsts] {
-  if {![dict exists $masters [$inst getName]]} {
+  if {![dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "NONE"} {
     lappend added $inst
   }
 }

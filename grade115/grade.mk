@@ -52,7 +52,10 @@ g115-grt: g115-cts
 g115-route: g115-cts
 	$(G115_FLOW) route
 
+# antenna repair on the routed database between routing and the final stages
 g115-finish: g115-sources
+	$(G115_FLOW) route
+	$(G115_FLOW) run RUN_SCRIPT=$(CURDIR)/grade115/antenna_repair.tcl RUN_LOG_NAME_STEM=5_2_antenna
 	$(G115_FLOW) finish
 
 g115-early: g115-place
