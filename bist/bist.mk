@@ -59,7 +59,10 @@ bist-grt: bist-cts
 bist-route: bist-cts
 	$(BIST_FLOW) route
 
+# antenna repair on the routed database between routing and the final stages, as in the grade's flow
 bist-finish: bist-sources
+	$(BIST_FLOW) route
+	$(BIST_FLOW) run RUN_SCRIPT=$(CURDIR)/grade115/antenna_repair.tcl RUN_LOG_NAME_STEM=5_2_antenna
 	$(BIST_FLOW) finish
 
 bist-early: bist-place
