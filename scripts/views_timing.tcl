@@ -113,7 +113,7 @@ while {[gets $channel line] >= 0} {
     result FAIL endpoints "unparsed line in $table: $line"
     finish
   }
-  dict set signed [lindex $fields 1],[lindex $fields 5] [lindex $fields 4]
+  dict lappend signed [lindex $fields 1],[lindex $fields 5] [lindex $fields 4]
 }
 close $channel
 set compared 0
@@ -128,8 +128,22 @@ foreach side {max min} {
       lappend missing $key
       continue
     }
-    set difference [expr {$slack - [dict get $signed $key]}]
-    dict unset signed $key
+    # An endpoint can be listed once for each path group that reaches it (in shift mode rst_n reaches the SRAM
+    # enables through the reset bypass), so each path takes the nearest of the sign-off's figures for it.
+    set figures [dict get $signed $key]
+    set nearest 0
+    for {set index 1} {$index < [llength $figures]} {incr index} {
+      if {abs($slack - [lindex $figures $index]) < abs($slack - [lindex $figures $nearest])} {
+        set nearest $index
+      }
+    }
+    set difference [expr {$slack - [lindex $figures $nearest]}]
+    set figures [lreplace $figures $nearest $nearest]
+    if {[llength $figures]} {
+      dict set signed $key $figures
+    } else {
+      dict unset signed $key
+    }
     incr compared
     if {abs($difference) > abs($largest)} {
       set largest $difference
