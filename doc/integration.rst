@@ -9,11 +9,11 @@ layer beyond its east edge, and it feeds ``clk`` from a tree shared with those t
 ports and registers is given in the interface document (Interface), and the function in the specification
 (Antlia-SCE specification).
 
-Every figure below names the run that produced it. The views of release 1.1 are written from the ECO's database of
-run r15, which keeps the ports, pins, outline, clock tree and placement of release 1.0, so figures of run r11 that the
-ECO cannot move are given as they were measured on 1.0. Run r16 repeated r15 with the same figures, and its views
-add the antenna areas of the abstract. The timing and clock figures are printed again by ``make views`` for any
-later run, in the logs of the views folder.
+Every figure below names the run that produced it. The views of release 1.1 are written from the database of its
+SRAM reset repair (run r27), an ECO on release 1.1's database of run r15, which in turn keeps the ports, pins,
+outline, clock tree and placement of release 1.0. Figures of runs r11 and r15 that neither ECO can move are given as
+they were measured there. The timing and clock figures are printed again by ``make views`` for any later run, in the
+logs of the views folder.
 
 Views
 -----
@@ -43,9 +43,17 @@ comparisons.
        ``antlia_sce_shift_slow_1p08V_125C.sdc``, ``antlia_sce_shift_fast_1p32V_m40C.sdc``
      - constraints of each mode at each corner, read as they are
 
-The block was timed with the cell Liberty of the flow's platform (revision 0.1.3), and the views must be read with
-the same revision. The kit's own copy is revision 0.1.4, with which run r06 times at -0.281 ns of setup at the slow
-corner and 0.054 ns of hold at the fast corner.
+Every macro's sign-off and views time the standard cells with the kit's cell Liberty, revision 0.1.4, and the
+views must be read with the same revision. It gives each input pin a capacitance range where the flow platform's
+copy (revision 0.1.3) gives one value, and the upper end is taken for late paths and the lower for early ones. The
+timing figures of these notes rest on revision 0.1.4 where they come from run r27, and on revision 0.1.3 where they
+come from an earlier run.
+
+The timing models hold one value per arc, written from the late side. On revision 0.1.4 the early side of the netlist
+is faster, so the repaired release 1.1's models overstate the early (hold) slack at the outputs by up to 0.111 ns at
+the slow corner and 0.062 ns at the fast corner (run r27, 58 and 59 ports beyond the views' tolerance of 0.030 ns).
+Until the models carry the early side, the chip must time hold at the registers behind the block's outputs with the
+netlist and the extraction, which agree with the sign-off within 5 ps. This miss is listed in ``signoff/pending``.
 
 The netlists contain the 129 antenna diodes, because the extraction names their pins, and leave out the fill cells.
 OpenSTA warns at every supply connection of the netlist with supply pins, since the cell Liberty has no supply pins
@@ -278,7 +286,9 @@ its own clock. No port accepts a transfer while the logic behind it is in reset.
      - Accepted in the first cycle after it ends
    * - ``rst_n``
      - clears every core register, the register map included, so the configuration is written again afterwards,
-       then writes zero to every word of the six SRAMs in 1,024 cycles. It also clears the first stage of the
+       then, after its release, writes zero to every word of the six SRAMs in 1,024 cycles. No SRAM is enabled
+       while ``rst_n`` is asserted or in the two cycles of its synchronizer after the release, so a block held in
+       reset with ``clk`` running draws no SRAM access power. It also clears the first stage of the
        ``cfg_clk`` side's acknowledge synchronizer. ``evt_ready`` is low through the reset and those cycles, and
        ``spk_valid`` is low through the reset. The ``cfg_clk`` side keeps its request, held fields, last
        acknowledge stage, ``reg_ack`` and ``reg_rdata``.

@@ -173,10 +173,29 @@ The layout change copies 10 cells of the new enable of the window swap into the 
 cells of the old one, adds delay cells, buffers and antenna diodes in the repair, and routes the touched nets again.
 No cell of 1.0 moves, and the clock tree, pins and outline are those of 1.0.
 
+SRAM reset repair
+~~~~~~~~~~~~~~~~~
+
+Every SRAM wrote word 0 at every ``clk`` edge while ``rst_n`` was held low, because initialization runs from the
+reset values of its flag and address and the SRAM wrapper formed ``A_MEN`` from them alone. A block held in reset with
+its clock running drew about 68.5 mW in its SRAMs at the typical corner, and the enables changed asynchronously to
+``A_CLK`` at the assertion. ``eco/sram_reset.patch`` gates each ``A_MEN`` with the synchronized core reset, so no
+SRAM is enabled while the core reset is asserted, and the 1,024 initialization writes follow the release with every
+cycle count unchanged. Release 1.1 carries it as a second ECO on its routed database (13 cells of the new enables
+in, 15 cells of the old ones and their buffers out), and the 115 MHz grade and the compact derivative as new runs
+from synthesis. Release 1.4's patch is rebased on it. The project's own SRAM reset check counts the accesses on
+each routed netlist (Verification, SRAM accesses during a core reset).
+
+The sign-off, the views and the flows of the grade and the derivative now time the standard cells with the kit's
+cell Liberty, revision 0.1.4, in place of the flow platform's copy, revision 0.1.3. The later revision gives each
+input pin a capacitance range, and release 1.1's setup slack fell from +0.840 to +0.443 ns and its fast-corner hold
+slack from +0.101 to +0.068 ns on the same layout (run r27).
+
 Known limits of release 1.1 are those of release 1.0 below, with these changes:
 
 * The waiting write of the last item of 1.0 is corrected.
-* Hold at the fast corner has 0.10 ns of slack in place of 0.029 ns.
+* Hold at the fast corner has 0.068 ns of slack on revision 0.1.4 of the cell Liberty, in place of 0.029 ns
+  (0.012 ns on revision 0.1.4).
 * Five mutants survive (9, 12, 18, 95 and 99); the ``meetings`` run catches mutant 29.
 * ``reg_ack`` rises at the fifth or sixth ``cfg_clk`` edge, depending on the phase of ``cfg_clk`` against ``clk``. A
   synchronizer that resolves late after a metastable sample is not simulated.

@@ -91,7 +91,8 @@ Memories
 The SRAM gives its read data 7.3 to 7.6 ns after the clock at the slow corner, so every SRAM output is registered
 with no logic in front, and a read at edge ``n`` is used from cycle ``n+1``. After a core reset the block writes zero
 to every word of all six SRAMs, which takes 1,024 cycles, with ``evt_ready`` low. An unoccupied tile therefore
-always reads as zero.
+always reads as zero. No SRAM is enabled while the core reset is asserted, because each ``A_MEN`` is gated with the
+synchronized reset, and the initialization writes start with its release.
 
 Binning
 -------

@@ -322,6 +322,20 @@ it does not on this design.
 The mutant report of the sign-off run (``mutants/mutants.csv``) names the run that caught each mutant. The
 ``windows`` run is named for 32 of the 44.
 
+SRAM accesses during a core reset
+---------------------------------
+
+No SRAM may be enabled while ``rst_n`` is asserted (Antlia-SCE specification, Resets). The locked bench cannot see
+it, so the own SRAM reset check (``scripts/sram_reset_check.sh`` with ``eco/sram_reset_tb.sv``) runs a reset of
+1,030 ``clk`` cycles on the idle, initialized block and counts, at every rising ``A_CLK`` edge of each SRAM, the
+edges with ``A_MEN`` high while ``rst_n`` is low and in the two cycles of the synchronizer after its release. It
+also requires the initialization to write words 0 to 1,023 in order, no access while idle, and ``evt_ready`` at
+the 1,027th edge after the release, as on release 1.1 before the repair. It runs on the RTL (Verilator, two-state)
+and on a synthesized or routed netlist (Icarus, four-state, where an unknown enable also counts). ``make
+sram-reset-test``, which CI runs, requires it to fail on release 1.1's RTL without the repair (6,180 accesses with
+``rst_n`` low and 12 after the release) and to pass with it. ``make signoff`` runs it on the routed netlists of
+releases 1.1 to 1.4.
+
 SRAM self-test (release 1.4)
 ----------------------------
 

@@ -288,3 +288,25 @@ deck's markers, and area the standard-cell area.
      - 0 router (self-test release, before antenna repair)
      - not read
      - r26_release_1_4.rst
+   * - r27
+     - c9d633a to the commit of its record
+     - SRAM reset repair and the kit's cell Liberty (0.1.4): release 1.0 rebuilt (SHA of r11's), release 1.1's ECO
+       and the repair's ECO on it (SIGNOFF PASS ``antlia_sce_reset``), the grade and the derivative as new runs with
+       an antenna stage and an SRAM clock ECO; views of the repaired 1.1 miss on the models' early arcs
+     - +0.441 (sign-off, repaired 1.1), +0.303 (1.2), +0.658 (1.3); 0.1.4
+     - 0.00
+     - +0.068 / +0.039 / +0.061 (sign-off, fast; 0.1.4)
+     - 0
+     - 0 router, 0 deck (1.1 to 1.3)
+     - 543,817 (repaired 1.1)
+     - r27_reset_repair.rst
+   * - t29
+     - 98a5a45, ``CONTROL_UTILIZATION=0.35``
+     - trial of the self-test release through detailed routing (stopped after it)
+     - not read
+     - not read
+     - not read
+     - 0 (Metal2 36.70%, Metal3 42.54%)
+     - 0 router after 8 passes, 59 minutes
+     - not read
+     - r27_reset_repair.rst

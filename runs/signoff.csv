@@ -24,38 +24,38 @@ antlia_sce_115,bench_pass_spikes,938
 antlia_sce_115,bench_window_cycles,3082
 antlia_sce_115,bench_workload_end_ns,98708
 antlia_sce_115,bench_workload_start_ns,27123
-antlia_sce_115,cell_area_um2,541288
+antlia_sce_115,cell_area_um2,545149
 antlia_sce_115,core_area_um2,3.71232e+06
 antlia_sce_115,die_area_um2,3.74544e+06
-antlia_sce_115,excepted_endpoints,2484
+antlia_sce_115,excepted_endpoints,2500
 antlia_sce_115,exceptions,16
-antlia_sce_115,hold_slack_ns,0.051347
+antlia_sce_115,hold_slack_ns,0.039027
 antlia_sce_115,max_delays_ns,58.404
 antlia_sce_115,period_ns,8.696
-antlia_sce_115,power_mw,54.473
-antlia_sce_115,setup_slack_ns,0.482761
-antlia_sce_115,synth_cells,29619
-antlia_sce_115,timed_endpoints,18670
-antlia_sce_115,wire_length_um,2.43724e+06
+antlia_sce_115,power_mw,54.6519
+antlia_sce_115,setup_slack_ns,0.302609
+antlia_sce_115,synth_cells,29556
+antlia_sce_115,timed_endpoints,18674
+antlia_sce_115,wire_length_um,2.46736e+06
 antlia_sce_compact,bench_fifo_full_cycles,0
 antlia_sce_compact,bench_pass_cycles,2068
 antlia_sce_compact,bench_pass_spikes,938
 antlia_sce_compact,bench_window_cycles,3082
 antlia_sce_compact,bench_workload_end_ns,110176
 antlia_sce_compact,bench_workload_start_ns,30260
-antlia_sce_compact,cell_area_um2,538801
+antlia_sce_compact,cell_area_um2,542219
 antlia_sce_compact,core_area_um2,2.70824e+06
 antlia_sce_compact,die_area_um2,2.73741e+06
-antlia_sce_compact,excepted_endpoints,2484
+antlia_sce_compact,excepted_endpoints,2496
 antlia_sce_compact,exceptions,16
-antlia_sce_compact,hold_slack_ns,0.01845
+antlia_sce_compact,hold_slack_ns,0.061448
 antlia_sce_compact,max_delays_ns,49.708
 antlia_sce_compact,period_ns,9.708
-antlia_sce_compact,power_mw,48.4167
-antlia_sce_compact,setup_slack_ns,0.970062
-antlia_sce_compact,synth_cells,29619
+antlia_sce_compact,power_mw,49.1739
+antlia_sce_compact,setup_slack_ns,0.657951
+antlia_sce_compact,synth_cells,29556
 antlia_sce_compact,timed_endpoints,18670
-antlia_sce_compact,wire_length_um,2.14744e+06
+antlia_sce_compact,wire_length_um,2.13177e+06
 antlia_sce_eco,bench_fifo_full_cycles,0
 antlia_sce_eco,bench_pass_cycles,2068
 antlia_sce_eco,bench_pass_spikes,938
@@ -67,11 +67,30 @@ antlia_sce_eco,core_area_um2,3.71232e+06
 antlia_sce_eco,die_area_um2,3.74544e+06
 antlia_sce_eco,excepted_endpoints,2480
 antlia_sce_eco,exceptions,16
-antlia_sce_eco,hold_slack_ns,0.100713
+antlia_sce_eco,hold_slack_ns,0.068344
 antlia_sce_eco,max_delays_ns,49.708
 antlia_sce_eco,period_ns,9.708
-antlia_sce_eco,power_mw,49.3389
-antlia_sce_eco,setup_slack_ns,0.840403
+antlia_sce_eco,power_mw,49.524
+antlia_sce_eco,setup_slack_ns,0.442957
 antlia_sce_eco,synth_cells,29619
 antlia_sce_eco,timed_endpoints,18670
 antlia_sce_eco,wire_length_um,2.39874e+06
+antlia_sce_reset,bench_fifo_full_cycles,0
+antlia_sce_reset,bench_pass_cycles,2068
+antlia_sce_reset,bench_pass_spikes,938
+antlia_sce_reset,bench_window_cycles,3082
+antlia_sce_reset,bench_workload_end_ns,110176
+antlia_sce_reset,bench_workload_start_ns,30260
+antlia_sce_reset,cell_area_um2,543817
+antlia_sce_reset,core_area_um2,3.71232e+06
+antlia_sce_reset,die_area_um2,3.74544e+06
+antlia_sce_reset,excepted_endpoints,2500
+antlia_sce_reset,exceptions,16
+antlia_sce_reset,hold_slack_ns,0.067981
+antlia_sce_reset,max_delays_ns,49.708
+antlia_sce_reset,period_ns,9.708
+antlia_sce_reset,power_mw,49.4624
+antlia_sce_reset,setup_slack_ns,0.441237
+antlia_sce_reset,synth_cells,29556
+antlia_sce_reset,timed_endpoints,18674
+antlia_sce_reset,wire_length_um,2.40193e+06

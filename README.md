@@ -15,14 +15,14 @@ their pins facing the logic band, and the clock trunk climbs from the south pin 
 middle of the band. Events enter on the west edge and spikes leave on the east edge. The TopMetal1 supply straps
 are drawn pale.
 
-![Routed layout of the 115 MHz grade, run r19](doc/antlia_sce_115_layout.png)
+![Routed layout of the 115 MHz grade, run r27](doc/antlia_sce_115_layout.png)
 
-The 115 MHz grade of run r19 has the same outline, SRAM rows and pins. Its spike FIFO (red) is fenced at the east
+The 115 MHz grade of run r27 has the same outline, SRAM rows and pins. Its spike FIFO (red) is fenced at the east
 end beside the spike pins, and its event input's first register at the west edge beside the event pins.
 
-![Routed layout of the compact derivative, run r21](doc/antlia_sce_compact_layout.png)
+![Routed layout of the compact derivative, run r27](doc/antlia_sce_compact_layout.png)
 
-The compact derivative of run r21 keeps the width, the SRAM rows and the south pins, and gives up 412 um of height:
+The compact derivative of run r27 keeps the width, the SRAM rows and the south pins, and gives up 412 um of height:
 its band between the SRAM rows is 438 um high against 850 um.
 
 ![Routed layout of the self-test release's first trial, run r22](doc/antlia_sce_bist_layout.png)
@@ -32,19 +32,33 @@ collar (navy) stands in the strip along its pin edge, and the BIST controller (m
 
 ## Status
 
-All three macros are signed off. Run r21, `make signoff` on a fresh clone of commit 1e5ddc6 beside the locked limits
-with an empty build folder and pinned thread counts (105 minutes), gave SIGNOFF PASS for `antlia_sce`,
-`antlia_sce_eco`, `antlia_sce_115` and `antlia_sce_compact`, each in both modes with the lock compared, and every own
-check and `make views` passed on release 1.1's, the grade's and the derivative's databases (runs/r21_release_1_3.rst).
-`signoff/pending` is empty. Release 1.1's and the grade's figures in r21 equal those below from r15 and r19.
+Releases 1.1, 1.2 and 1.3 carry the SRAM reset repair: no SRAM is enabled while the core reset is asserted, and the
+1,024 initialization writes follow its release (specification, Resets). Every timing figure of this section rests
+on the kit's cell Liberty, revision 0.1.4, unless it names revision 0.1.3, the flow platform's copy that the runs
+before r27 used. The figures of run r27 (runs/r27_reset_repair.rst) were made part by part in one working copy, not
+by one `make signoff` on a fresh clone.
 
-Before r21, run r19, `make signoff` on a clean checkout of commit 7f2d246 beside the locked limits
-with an empty build folder and pinned thread counts, built release 1.0's flow and the grade's flow side by side (153
-minutes in all) and gave SIGNOFF PASS for `antlia_sce`, `antlia_sce_eco` and `antlia_sce_115`, each in both modes with
-the lock compared. Every own check passed on release 1.1's database and on the grade's. `make views` passed on the
-grade's database, and failed on release 1.1's through a fault of the views script (an empty `OCV_DERATE` taken as
-set), which commit fce8598 corrects; `make views` at that commit on run r19's release 1.1 database then passed, with
-views identical to run r16's but for the dates in the GDS and SPEF headers. `signoff/pending` is empty.
+| Macro | Layout | Commit | Setup, slow | Hold, fast | Power | Sign-off |
+|---|---|---|---|---|---|---|
+| release 1.1, 103 MHz (`antlia_sce_reset`) | ECO of the repair on release 1.1's database, r27 | 512099d | +0.441 ns | +0.068 ns | 49.46 mW | SIGNOFF PASS, r27 |
+| release 1.2, 115 MHz grade (`antlia_sce_115`) | new run, r27 | 8cd47a9 | +0.303 ns | +0.039 ns | 54.65 mW | SIGNOFF PASS, r27 |
+| release 1.3, compact derivative (`antlia_sce_compact`) | new run with an SRAM clock ECO, r27 | 8cd47a9 | +0.658 ns | +0.061 ns | 49.17 mW | SIGNOFF PASS, r27 |
+
+Release 1.1 as released (`antlia_sce_eco`, run r15's layout, rebuilt in r27) still passes its sign-off on revision
+0.1.4, at +0.443 ns of setup, +0.068 ns of fast-corner hold and 49.52 mW, and is replaced by the repaired database.
+Release 1.0 (`antlia_sce`), the frozen start of release 1.1's ECO, times at +0.451 ns and +0.012 ns on revision 0.1.4
+(+0.848 and +0.029 ns on 0.1.3); its full sign-off on 0.1.4 was not run. Releases 1.2 and 1.3 as released in runs
+r19 and r21 were not built again, so they were not timed on revision 0.1.4. The scripts of release 1.1's first ECO
+(`eco/release_1_1.tcl`) still run in `make signoff`, because the repair is an ECO on its database.
+
+`signoff/pending` lists two misses of the project's own checks:
+
+* The views of all three macros fail their model check. On revision 0.1.4 of the cell Liberty the timing models
+  overstate the early (hold) slack at the outputs by up to 0.111 ns at the slow corner and 0.062 ns at the fast
+  corner (repaired release 1.1; the grade 0.084 and 0.043 ns, the derivative 0.110 and 0.060 ns), against the views'
+  tolerance of 0.030 ns (integration notes, Views). Every other check of the views passes.
+* The grade's `clk` mean arrival lies 83 ps after release 1.1's at the slow corner, against 50 ps (release 1.2
+  below).
 
 ### Release 1.4, the SRAM self-test (in progress, not signed off)
 
@@ -76,12 +90,19 @@ the flow and the release targets are in place. It is not signed off:
 * The project's SRAM model now checks the select rule in every simulation (commit e6a80c9): mutants 29 of 30 and
   19 of 20 caught in `make bist-test`, survivors 20 and 100 (doc/verification.rst, SRAM self-test).
 
-The figures below are r22's unless the source names r23 or r26.
+* Run r27 (runs/r27_reset_repair.rst): release 1.4's patch carries the SRAM reset repair, and its BIST bench adds
+  two reset runs (14 of 14 pass on the RTL, all 14 fail without the repair; `make bist-test`: mutants 28 of 30 and
+  19 of 20, survivors 14, 20 and 100). Trial t29, with the controller region at 35% utilization, routed clean in 8
+  passes and 59 minutes, and `bist/config.mk` now sets it. The release's flow with the repair and revision 0.1.4 of
+  the cell Liberty routed clean in 20 passes (2 hours 8 minutes on a loaded machine) and was in its routing repair at
+  the landing: no routed clock mean, sign-off or views yet.
+
+The figures below are r22's unless the source names r23 or r26, and rest on revision 0.1.3 of the cell Liberty.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Function, locked testbench | unchanged, bit and cycle exact | 16 of 16 bench items on the RTL, 24 of 24 gate-level runs on the synthesized and routed netlists | sign-off, r22 |
-| BIST bench, twelve runs | pass on RTL and routed netlist | 12 of 12 on the RTL and 12 of 12 on the routed netlist | `bist/tb/run.sh`, r22 at 6b0a75d (RTL) and on r22's database |
+| BIST bench, fourteen runs | pass on RTL and routed netlist | 14 of 14 on the RTL (r27); twelve runs of r22: 12 of 12 on the RTL and on the routed netlist | `bist/tb/run.sh`, r27 at c9d633a (RTL); r22 at 6b0a75d and on r22's database |
 | BIST time | <= 30,000 `clk` cycles | 24,582 (0.239 ms) with no event in flight, 24,581 when `evt_ready` is already low at the start, 24,585 to 24,588 with events in flight at the start | BIST bench, `FIGURE bist_cycles` (24,582 and 24,587); the other counts are not measured by the project's benches |
 | Model equal to the kit's | equal outputs | 3 x 200,000 random cycles equal; each fault class changes the output | `make bist-model-test` |
 | Planted faults | each caught | compare bit: 2 of 12 runs fail; background bit: 4 of 12 runs fail | BIST bench on the patched RTL |
@@ -106,111 +127,109 @@ run it on the derivative's and this release's GDS, which r24 had not reached.
 
 ### Release 1.1, the 103 MHz macro
 
-Release 1.1 is signed off. It is release 1.0 with one functional change made as an engineering change order on the
-1.0 layout: a register write that waits on a pass now holds a window end that waits behind the pass until the
-written value is in its register (release notes, Release 1.1). Run r15, `make signoff` on a clean checkout of commit
-3a6b517 beside the locked limits with an empty build folder, rebuilt the 1.0 database, gave SIGNOFF PASS for it
-(`signoff/antlia_sce.toml`), ran the ECO, and gave SIGNOFF PASS for the ECO's database (`signoff/antlia_sce_eco.toml`),
-both in both modes with the limits compared with the locked ones. Every own check and `make views` passed on the
-ECO's database. Run r16 repeated it on a new machine at commit 50561d1 with the same verdicts and figures, and its
-views add antenna areas to the abstract's pins. `signoff/pending` is empty. The figures below come from the ECO's
-sign-off in run r15 unless the source says otherwise. Releases are named by their commit: release 1.0 is commit
-3318476.
+Release 1.1 is signed off. It is release 1.0 with two changes made as engineering change orders on the routed
+layout (release notes, Release 1.1): a register write that waits on a pass holds a window end that waits behind
+the pass until the written value is in its register (`eco/release_1_1.patch`, on release 1.0's database), and the
+SRAM enables are held low while the core reset is asserted (`eco/sram_reset.patch`, on the first ECO's database).
+Its configuration is `signoff/antlia_sce_reset.toml`, whose `[frozen]` table holds the ports, pins, outline, clock
+tree and placement of the first ECO's database. Releases are named by their commit: release 1.0 is commit 3318476,
+and the repaired release 1.1 is commit 512099d. The figures below come from run r27 on revision 0.1.4 of the
+cell Liberty unless the source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, core clock 9.708 ns | WNS >= 0 | +0.840 ns (func), +5.376 ns (shift) | sign-off, r15 at 3a6b517 |
-| Hold at every corner | >= 0 | +0.101 ns fast, +0.185 ns typical, +0.322 ns slow | sign-off, r15 at 3a6b517 |
-| Placed setup, before the tree | within 5% of the period (-0.49 ns) | +1.04 ns | placement estimate, r09 at 64bcbb4 (the placement of 1.0) |
-| Clock insertion, every flop and SRAM | <= 2.7 ns | 2.467 ns to flops, 1.999 ns to SRAMs | own clock report, r15 at 3a6b517 |
-| Clock skew, flops and SRAMs | <= 0.6 ns | 0.524 ns (0.222 ns among flops) | own clock report, r15 at 3a6b517 |
-| Pass cycles, fully occupied window | <= 2,299 | 2,068 on the RTL and on the routed netlist | sign-off bench and gate-level simulation, r15 at 3a6b517 |
+| Setup at the slow corner, core clock 9.708 ns | WNS >= 0 | +0.441 ns (func), +4.797 ns (shift) | sign-off, r27 |
+| Hold at every corner | >= 0 | +0.068 ns fast, +0.140 ns typical, +0.264 ns slow | sign-off, r27 |
+| No SRAM access while `rst_n` is asserted | none | 0 in 1,030 cycles of reset and the two synchronizer cycles after it, at each SRAM (6,180 and 12 without the repair) | own SRAM reset check on the routed netlist, r27 |
+| Placed setup, before the tree | within 5% of the period (-0.49 ns) | +1.04 ns | placement estimate on revision 0.1.3, r09 at 64bcbb4 (the placement of 1.0) |
+| Clock insertion, every flop and SRAM | <= 2.7 ns | 2.496 ns to flops, 2.015 ns to SRAMs | own clock report, r27 |
+| Clock skew, flops and SRAMs | <= 0.6 ns | 0.543 ns (0.217 ns among flops) | own clock report, r27 |
+| Mean clock arrival | stated | `clk` 2.225 / 0.949 ns, `cfg_clk` 1.190 / 0.502 ns, slow / fast (r15 on revision 0.1.3: 2.226 / 0.950 and 1.191 / 0.503 ns, the references of the other macros) | own clock report, r27 |
+| Pass cycles, fully occupied window | <= 2,299 | 2,068 on the RTL and on the routed netlist | sign-off bench and gate-level simulation, r27 |
 | Cycles with the FIFO full in the workload | 0 | 0 | the same |
 | Sustained rate, back-to-back full windows | about 3,100 cycles | 3,082 | the same |
-| Size | about 32,000 cells | 24,880 logic cells at synthesis, buffers and ties aside; 33,418 placed cells | sign-off, r15 at 3a6b517 |
-| Outline | about 1.5:1 at 53% | die 2,446.56 x 1,530.90 um (3,745,439 um2, goal 3,745,452), aspect 1.598, 57.3% after routing | sign-off and floorplan check, r15 at 3a6b517 |
-| South pin channel | >= 50 um | 80.32 um | floorplan check, r15 at 3a6b517 |
-| Scan | eight chains within 10% | 455 or 456 registers each, shift simulation passes in all eight | own checks, r15 at 3a6b517 |
-| Static IR drop | <= 3% per rail | VDD 0.038% (0.455 mV), VSS 0.033% (0.392 mV) | sign-off, r15 at 3a6b517 |
-| Power at the workload's activity | reported | 49.3 mW at the typical corner, 31.3 mW of it in the SRAMs | sign-off, r15 at 3a6b517 |
-| DRC | clean | 0 markers, main and extra decks | sign-off, r15 at 3a6b517 |
-| LVS | clean | 0 opens, 0 shorts, 0 port faults | sign-off, r15 at 3a6b517 |
-| Antennas | clean | 0 nets | sign-off, r15 at 3a6b517 |
+| Size | about 32,000 cells | 24,728 logic cells at synthesis, buffers and ties aside; 33,434 placed cells | sign-off, r27 |
+| Outline | about 1.5:1 at 53% | die 2,446.56 x 1,530.90 um (3,745,439 um2, goal 3,745,452), aspect 1.598 | sign-off and floorplan check, r27 |
+| South pin channel | >= 50 um | 80.32 um | floorplan check, r27 |
+| Scan | eight chains within 10% | 455 or 456 registers each, shift simulation passes in all eight | own checks, r27 |
+| Static IR drop | <= 3% per rail | 0.038% (0.458 mV) | sign-off, r27 |
+| Power at the workload's activity | reported | 49.46 mW at the typical corner, 31.23 mW of it in the SRAMs, 9.49 mW in the clock network | sign-off, r27 |
+| DRC, LVS, antennas | clean | 0 markers, 0 faults, 0 nets | sign-off, r27 |
 
-The ECO's own targets, set in its configuration from the size of the patch before the run:
+The ECOs' own targets, set in their configurations from the size of each patch before its run:
 
-| ECO figure | Goal | Measured, r15 |
-|---|---|---|
-| cells added | <= 110 (10 of the patch, delay cells, buffers) | 100 |
-| cells removed | <= 6 | 6 |
-| cells resized or moved | 0 | 0, 0 |
-| nets routed again | <= 300 | 276 |
+| ECO figure | First ECO: goal | Measured, r27 as in r15 | SRAM reset repair: goal | Measured, r27 |
+|---|---|---|---|---|
+| cells added | <= 110 (10 of the patch, delay cells, buffers) | 100 | <= 45 (13 of the patch, buffers, diodes) | 26 |
+| cells removed | <= 6 | 6 | <= 15 | 15 |
+| cells resized or moved | 0 | 0, 0 | 0 | 0, 0 |
+| nets routed again | <= 300 | 276 | <= 120 | 90 |
 
 ### Release 1.3, the compact derivative at 103 MHz
 
 Release 1.3 adds the compact derivative, release 1.1's function at 9.708 ns in a die of 2,446.56 x 1,118.88 um for a
-cost-reduced chip (specification, Compact derivative at 103 MHz; release notes, Release 1.3). It was implemented again
-from synthesis. Its sign-off (`signoff/antlia_sce_compact.toml`) holds its ports and pin order to release 1.1's final
-database (`[frozen]`). The figures below come from run r21 at commit 1e5ddc6.
+cost-reduced chip (specification, Compact derivative at 103 MHz; release notes, Release 1.3). It carries the SRAM
+reset repair and was implemented again from synthesis in run r27 on revision 0.1.4 of the cell Liberty, followed by
+an ECO that delays membrane bank 0's clock by one buffer (runs/r27_reset_repair.rst). Its sign-off
+(`signoff/antlia_sce_compact.toml`) holds its ports and pin order to release 1.1's final database (`[frozen]`). The
+figures below come from run r27 at commit 8cd47a9 unless the source names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, core clock 9.708 ns | WNS >= 0 | +0.970 ns (func), +4.749 ns (shift) | sign-off, r21 at 1e5ddc6 |
-| Hold at every corner | >= 0 | +0.0185 ns fast, +0.077 ns typical, +0.175 ns slow | sign-off, r21 at 1e5ddc6 |
-| Ten least hold endpoints | named with cause | all SRAM inputs (count banks' A_BM from `u_binning.slot_mask[0]`/`[3]`, membrane A_DIN[62]), 0.018 to 0.088 ns fast | `compact/hold_report.tcl` on the sign-off's extraction, r21 at 1e5ddc6 |
-| Placed setup, before the tree | within 5% of the period (-0.485 ns) | +1.396 ns (SRAM reads +1.400 ns) | grade timing report on the placement estimate, r21 at 1e5ddc6 |
-| SRAM reads, `spk_ready`, stall | named | reads +1.530 to +1.627 ns, `spk_ready` least +0.941 ns (`u_spike_fifo.u_gate_word`), stall +2.930 ns | grade timing report on the sign-off's slow extraction with the 5% derate, r21 at 1e5ddc6 |
-| Placer overflow, global route | below target; none on Metal2 to Metal5 | 0.099 at a target of 0.1 (r20 c1); 0 on every layer, Metal2 46.0%, Metal3 52.9% | flow logs, r20 at f64fb03 and r21 at 1e5ddc6 |
-| Clock insertion, every flop and SRAM | <= 2.7 ns | 2.480 ns to flops, 2.047 ns to SRAMs | own clock report, r21 at 1e5ddc6 |
-| Clock skew, flops and SRAMs | <= 0.6 ns | 0.536 ns (0.206 ns among flops), SRAM lead 0.342 ns slow, 0.145 ns fast | the same |
-| Mean clock arrival | stated | `clk` 2.242 / 0.955 ns, `cfg_clk` 0.906 / 0.388 ns, slow / fast | the same |
-| Pass cycles, FIFO full, sustained rate | <= 2,299; 0; about 3,100 | 2,068; 0; 3,082 on the RTL and the routed netlist | sign-off bench and gate-level simulation, r21 at 1e5ddc6 |
-| Die area | <= 2,737,420 um2 | 2,446.56 x 1,118.88 um, 2,737,407 um2 (release 1.1: 3,745,439); 78.4% after routing | sign-off, r21 at 1e5ddc6 |
-| Outline | 72.6% +- 4.7 placed, aspect 2.18 to 2.20, band 438.40 um | 76.63% placed (r20 c1), 78.37% routed (r21), aspect 2.187, band 438.40 um | floorplan check, r20 at f64fb03 on the placed database, r21 at 1e5ddc6 on the routed one |
-| Size | about 32,000 cells | 24,880 logic cells at synthesis; 33,366 placed cells, 538,801 um2 | sign-off, r21 at 1e5ddc6 |
-| Scan | eight chains within 10% | 455 or 456 registers each, shift simulation passes in all eight | own checks, r21 at 1e5ddc6 |
-| Static IR drop | <= 3% per rail | 0.035% (0.415 mV) | sign-off, r21 at 1e5ddc6 |
-| DRC, LVS, antennas | clean | 0 markers, 0 faults, 0 nets | sign-off, r21 at 1e5ddc6 |
+| Setup at the slow corner, core clock 9.708 ns | WNS >= 0 | +0.658 ns (func), +3.789 ns (shift) | sign-off, r27 |
+| Hold at every corner | >= 0 | +0.061 ns fast, +0.114 ns typical, +0.163 ns slow | sign-off, r27 |
+| No SRAM access while `rst_n` is asserted | none | 0 in 1,030 cycles of reset and 0 in the two synchronizer cycles after it | own SRAM reset check on the routed netlist, r27 |
+| Ten least hold endpoints | named with cause | all SRAM inputs before the clock ECO (membrane A_DIN from `u_neuron` level registers, count banks' A_BM from `u_binning.slot_mask[7]`, A_ADDR from `u_binning.cnt_address`), 0.067 to 0.094 ns fast | `compact/hold_report.tcl` on the sign-off's extraction, r27 before the ECO |
+| Placed setup, before the tree | within 5% of the period (-0.485 ns) | +1.396 ns (SRAM reads +1.400 ns) | grade timing report on the placement estimate, revision 0.1.3, r21 at 1e5ddc6 |
+| Clock insertion, every flop and SRAM | <= 2.7 ns | 2.651 ns to flops, 2.191 ns to SRAMs | own clock report, r27 |
+| Clock skew, flops and SRAMs | <= 0.6 ns | 0.511 ns (0.272 ns among flops), SRAM lead 0.328 ns slow, 0.141 ns fast; 0.603 ns before the clock ECO | the same |
+| Mean clock arrival | stated | `clk` 2.344 / 0.999 ns, `cfg_clk` 0.918 / 0.392 ns, slow / fast | the same |
+| Pass cycles, FIFO full, sustained rate | <= 2,299; 0; about 3,100 | 2,068; 0; 3,082 on the RTL and the routed netlist | sign-off bench and gate-level simulation, r27 |
+| Die area | <= 2,737,420 um2 | 2,446.56 x 1,118.88 um, 2,737,407 um2 (release 1.1: 3,745,439) | sign-off, r27 |
+| Size | about 32,000 cells | 24,728 logic cells at synthesis; 33,503 placed cells, 542,219 um2 | sign-off, r27 |
+| Scan | eight chains within 10% | 455 or 456 registers each, shift simulation passes in all eight | own checks, r27 |
+| Static IR drop | <= 3% per rail | 0.043% (0.516 mV) | sign-off, r27 |
+| Power at the workload | <= 49.34 mW | 49.17 mW | sign-off, r27 |
+| DRC, LVS, antennas | clean | 0 markers, 0 faults, 0 nets | sign-off, r27 |
 
-Closed: every target above. Open: nothing of the derivative's in `signoff/pending`; its known limits are listed
-below.
+Closed: every target above. The derivative's views share the model miss of `signoff/pending` (above).
 
 ### Release 1.2, the 115 MHz grade
 
 Release 1.2 adds the 115 MHz grade, the function of release 1.1 closed with `clk` at 8.696 ns as a drop-in for the
-103 MHz macro (release notes, Release 1.2). It was implemented again from synthesis and needed no timing patch. Its
-sign-off (`signoff/antlia_sce_115.toml`) holds its ports, pins, pin order and outline to release 1.1's final database
-(`[frozen]`, 4 of 4 items). The figures below come from run r19 at commit 7f2d246.
+103 MHz macro (release notes, Release 1.2). It carries the SRAM reset repair and was implemented again from
+synthesis in run r27, on revision 0.1.4 of the cell Liberty, with no timing patch. Its sign-off
+(`signoff/antlia_sce_115.toml`) holds its ports, pins, pin order and outline to release 1.1's final database
+(`[frozen]`, 4 of 4 items). The figures below come from run r27 at commit 8cd47a9.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, core clock 8.696 ns | WNS >= 0 | +0.483 ns (func), +5.999 ns (shift) | sign-off, r19 at 7f2d246 |
-| Hold at every corner | >= 0 | +0.051 ns fast, +0.133 ns typical, +0.260 ns slow | sign-off, r19 at 7f2d246 |
-| Placed setup, before the tree | within 5% of the period (-0.435 ns) | +0.394 ns (SRAM reads) | grade timing report on the placement estimate, r19 at 7f2d246 |
-| SRAM reads into their registers | about 0.55 to 0.65 ns planned | +0.483 to +0.617 ns by macro | grade timing report on the sign-off extraction, r19 at 7f2d246 |
-| `spk_ready`, least endpoint | >= 0 | +0.481 ns (`u_spike_fifo.u_gate_serial`), every endpoint inside the FIFO's fence | the same |
-| Clock insertion, every flop and SRAM | <= 2.7 ns | 2.446 ns to flops, 1.978 ns to SRAMs | own clock report, r19 at 7f2d246 |
-| Clock skew, flops and SRAMs | <= 0.6 ns | 0.533 ns (0.219 ns among flops), SRAM lead 0.376 ns | the same |
-| Mean clock arrival against release 1.1 | within 50 ps at both corners | `clk` 2.216 / 0.945 ns (-10 / -5 ps), `cfg_clk` 1.204 / 0.493 ns (+13 / -10 ps), slow / fast | the same, against 2.226 / 0.950 and 1.191 / 0.503 ns of r15 |
-| Pass cycles, fully occupied window | <= 2,299 | 2,068 (17.98 us) on the RTL and on the routed netlist | sign-off bench and gate-level simulation, r19 at 7f2d246 |
+| Setup at the slow corner, core clock 8.696 ns | WNS >= 0 | +0.303 ns (func), +4.521 ns (shift) | sign-off, r27 |
+| Hold at every corner | >= 0 | +0.039 ns fast, +0.098 ns typical, +0.190 ns slow | sign-off, r27 |
+| No SRAM access while `rst_n` is asserted | none | 0 in 1,030 cycles of reset and 0 in the two synchronizer cycles after it | own SRAM reset check on the routed netlist, r27 |
+| Placed setup, before the tree | within 5% of the period (-0.435 ns) | +0.394 ns (SRAM reads) | grade timing report on the placement estimate, revision 0.1.3, r19 at 7f2d246 |
+| Clock insertion, every flop and SRAM | <= 2.7 ns | 2.579 ns to flops, 2.137 ns to SRAMs | own clock report, r27 |
+| Clock skew, flops and SRAMs | <= 0.6 ns | 0.520 ns (0.241 ns among flops), SRAM lead 0.367 ns | the same |
+| Mean clock arrival against release 1.1 | within 50 ps at both corners | `clk` 2.309 / 0.986 ns (+83 ps, miss / +36 ps), `cfg_clk` 1.191 / 0.492 ns (0 / -11 ps), slow / fast | the same, against 2.226 / 0.950 and 1.191 / 0.503 ns of r15 (release 1.1 reads within 1 ps of them on revision 0.1.4 in r27) |
+| Pass cycles, fully occupied window | <= 2,299 | 2,068 (17.98 us) on the RTL and on the routed netlist | sign-off bench and gate-level simulation, r27 |
 | Cycles with the FIFO full in the workload | 0 | 0 | the same |
-| Size | about 32,000 cells | 24,880 logic cells at synthesis; 33,479 placed cells | sign-off, r19 at 7f2d246 |
-| Outline, pins | release 1.1's | die 2,446.56 x 1,530.90 um (3,745,439 um2, goal 3,745,452), 57.2% after routing; 133 pins as release 1.1's | sign-off (`[frozen]`), r19 at 7f2d246 |
-| Scan | eight chains within 10% | 455 or 456 registers each, shift simulation passes in all eight | own checks, r19 at 7f2d246 |
-| Static IR drop | <= 3% per rail | VDD 0.036% (0.427 mV), VSS 0.033% (0.399 mV) | sign-off, r19 at 7f2d246 |
-| DRC, LVS, antennas | clean | 0 markers, 0 faults, 0 nets | sign-off, r19 at 7f2d246 |
+| Size | about 32,000 cells | 24,728 logic cells at synthesis; 33,804 placed cells | sign-off, r27 |
+| Outline, pins | release 1.1's | die 2,446.56 x 1,530.90 um (3,745,439 um2, goal 3,745,452); pins as release 1.1's | sign-off (`[frozen]`), r27 |
+| Scan | eight chains within 10% | 455 or 456 registers each, shift simulation passes in all eight | own checks, r27 |
+| Static IR drop | <= 3% per rail | 0.040% (0.480 mV) | sign-off, r27 |
+| DRC, LVS, antennas | clean | 0 markers, 0 faults, 0 nets (after the antenna stage; 2 nets before it) | sign-off, r27 |
 
 Power and energy of the throughput workload, at the typical corner and the activity of the `workload` run of the
 testbench (112.1 us at 103 MHz, 100.4 us at 115 MHz for the same cycles):
 
 | Macro | Power | SRAMs | Clock network | Energy of the workload | Source |
 |---|---|---|---|---|---|
-| 103 MHz, release 1.1 | 49.34 mW | 31.29 mW | 9.37 mW | 5,531 nJ over 112.1 us | sign-off, r15 at 3a6b517 (r19 the same) |
-| 115 MHz grade, release 1.2 | 54.47 mW | 34.93 mW | 9.72 mW | 5,471 nJ over 100.4 us | sign-off, r19 at 7f2d246 |
-| compact derivative, release 1.3 | 48.42 mW (limit 49.34) | 31.29 mW | 8.56 mW | 5,428 nJ over 112.1 us | sign-off, r21 at 1e5ddc6 |
+| 103 MHz, release 1.1 | 49.46 mW | 31.23 mW | 9.49 mW | 5,545 nJ over 112.1 us | sign-off, r27 at 512099d |
+| 115 MHz grade, release 1.2 | 54.65 mW | 34.86 mW | 9.87 mW | 5,486 nJ over 100.4 us | sign-off, r27 at 8cd47a9 |
+| compact derivative, release 1.3 | 49.17 mW (limit 49.34) | 31.23 mW | 9.22 mW | 5,512 nJ over 112.1 us | sign-off, r27 at 8cd47a9 |
 
 The derivative's die is 2,737,407 um2 against release 1.1's 3,745,439 um2 (73.1%), and its clock network takes
-0.81 mW less than release 1.1's.
+0.27 mW less than release 1.1's.
 
 Open items and known limits:
 
@@ -225,18 +244,18 @@ Open items and known limits:
   nets or very little Metal3 (integration notes, Antennas). The grade has a diode at every input pin.
 * The 103 MHz macro's timing models carry no OCV. The grade's carry the 5% derate, with one value per clock-to-output
   arc, and list the other side per output (integration notes, The 115 MHz grade).
-* The grade's hold at the fast corner has 0.051 ns of slack, and its clock means lie within 13 ps of release 1.1's
-  because the flow sizes the clock roots after routing on an extraction made as the sign-off makes it. A chip that
-  times with other parasitics than the sign-off's would see other means.
+* The grade's hold at the fast corner has 0.039 ns of slack. Its `clk` mean arrival at the slow corner lies 83 ps
+  after release 1.1's, over the 50 ps of the specification, with the root trim at its largest cells (listed in
+  `signoff/pending`). A chip that balances its tree to release 1.1's means sees the grade's registers that much later.
 * The grade's scan stitching and routing repair reuse the frozen flow's hooks, with one copied and changed file
   (`grade115/scan_chains.tcl`), because the flow's files are frozen with release 1.0.
-* The derivative's hold at the fast corner has 0.0185 ns of slack, on SRAM write-mask inputs whose SRAM clock leads
-  the registers by only 0.145 ns at that corner (runs/r21_release_1_3.rst). Its timing models carry the 5% derate as
-  the grade's do, and its mean clock arrivals are its own, not release 1.1's (integration notes, The compact
-  derivative).
+* The derivative's hold at the fast corner has 0.061 ns of slack, on SRAM inputs. Its timing models carry the 5%
+  derate as the grade's do, and its mean clock arrivals are its own, not release 1.1's (integration notes, The
+  compact derivative).
 * The derivative's west pins stand 253.26 um lower than release 1.1's; it is not a drop-in for the 103 MHz macro.
 * The strict antenna deck of the closing guide was not run on the derivative's GDS; the sign-off's antenna check
   passed.
+* The timing models of revision 0.1.4 overstate the early slack at the outputs (above and `signoff/pending`).
 * Releases 1.0 to 1.3 have no SRAM built-in self-test and no at-speed test; their SRAMs' test pins are tied.
   Release 1.4 adds the self-test and is not signed off yet (above).
 * The release notes list the remaining known limits.
@@ -254,13 +273,14 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's self-test, `signoff run signoff/antlia_sce.toml --only lock,design,bench,coverage,mutants`,
-the same groups of the ECO's configuration on the patched copy, lock, design and bench of the 115 MHz grade at its
+the same groups of the ECO's configuration on the patched copy, the SRAM reset check on release 1.1's RTL without
+the repair (where it must fail) and with it, lock, design and bench of the 115 MHz grade at its
 period, the 1.0 flow through global placement, `signoff run --early` on the placed database and
 `scripts/check_floorplan.tcl`, which holds the placed design and the flow's settings to the floorplan and scan
 targets, the grade's flow through global placement with `signoff run --early` on its placed database, and the
 compact derivative's lock, design and bench, its flow through global placement, `signoff run --early` and the floorplan
 check with its own settings on its placed database, and for release 1.4 the SRAM model's equality test, lock,
-design and bench of `signoff/antlia_sce_bist.toml` and the twelve runs of the BIST bench (`make bist-function`).
+design and bench of `signoff/antlia_sce_bist.toml` and the fourteen runs of the BIST bench (`make bist-function`).
 `make ci` runs these parts four at a time, each at four threads; the flows run their own steps one after another. CI
 took 2,108 s (35 minutes) at commit 5615f95 with the parts one after another, and 14 minutes 41 seconds at commit 0adfae6 on a
 clean clone with an empty HOME, at low priority beside release run r26. Other targets:
@@ -270,11 +290,13 @@ clean clone with an empty HOME, at low priority beside release run r26. Other ta
 | `make test` | model self-test, lock, design, bench, coverage and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `place_repair_timing`, `cts`, `route`, `finish` | the flow stages, into `build/flow` |
-| `make signoff` | the 1.0 flow and release 1.4's flow side by side, then the grade's and the derivative's flows, sign-off of 1.0, the ECO and its sign-off, the grade's, the derivative's and release 1.4's sign-offs, and the project's own checks and hand-off views of release 1.1's, the grade's, the derivative's and release 1.4's databases |
+| `make signoff` | the 1.0 flow and release 1.4's flow side by side, then the grade's and the derivative's flows, sign-off of 1.0, the ECO and its sign-off, the SRAM reset repair's ECO and its sign-off, the grade's, the derivative's and release 1.4's sign-offs, and the project's own checks and hand-off views of the repaired release 1.1's, the grade's, the derivative's and release 1.4's databases |
 | `make eco-sources` | the patched copy of the frozen sources in `build/eco/src` |
 | `make eco-test` | model self-test, lock, design, bench, coverage and mutants of the patched copy |
 | `make eco` | the ECO on the routed 1.0 database, from the patch to the GDS, into `build/eco/flow` |
-| `make own-checks` | floorplan, clock, clock-gating, scan shift and reset checks on a final database (`FINAL`) |
+| `make reset-eco`, `release-1-1-reset` | the SRAM reset repair as an ECO on release 1.1's routed database into `build/reset/flow`, and its sign-off, own checks and views |
+| `make sram-reset-test` | the SRAM reset check on release 1.1's RTL without the repair, where it must fail, and with it |
+| `make own-checks` | floorplan, clock, clock-gating, scan shift, reset and SRAM reset checks on a final database (`FINAL`) |
 | `make views` | the hand-off views of a final database into `build/views`, each read back by an integrator's tools |
 | `make g115-sources`, `g115-test`, `g115-place`, `g115-finish` | the grade's staged sources in `build/g115/src`, its function groups, and its flow into `build/g115/flow` |
 | `make g115-signoff` | the grade's sign-off into `build/signoff/g115` |
@@ -288,7 +310,7 @@ clean clone with an empty HOME, at low priority beside release run r26. Other ta
 | Folder | Holds |
 |---|---|
 | `rtl/` | the RTL of release 1.0, one module per file, frozen |
-| `eco/` | the patch of release 1.1 to the frozen sources, its generated layout commands and their generator, and the ECO stage |
+| `eco/` | the patch of release 1.1 to the frozen sources and the SRAM reset repair after it, their generated layout commands and the generator, the two ECO stages, and the SRAM reset bench |
 | `bist/` | release 1.4: the patch to release 1.1's sources and the new modules, the fault-injecting SRAM model and its equality test, the BIST bench and its runner, planted faults, the flow settings and hooks, and its design description |
 | `compact/` | the compact derivative's flow settings and hooks (outline, pins, fixed-filler strips, SRAM-input drivers, setup ECO after routing), its design description, floorplan-check settings and reports |
 | `grade115/` | the 115 MHz grade's flow settings and hooks, its design description, release 1.1's pin list (written by `grade115/write_pins.tcl`) and its timing report |
@@ -297,6 +319,6 @@ clean clone with an empty HOME, at low priority beside release run r26. Other ta
 | `constraints/` | `func.sdc` and `shift.sdc`, and the grade's `func_115.sdc` |
 | `flow/` | the flow settings and its Tcl hooks by stage |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | the sign-off configurations of 1.0, the ECO, the grade, the derivative and release 1.4, their shared part, the specification's limits and the open items |
+| `signoff/` | the sign-off configurations of 1.0, the ECO, the repaired release 1.1, the grade, the derivative and release 1.4, their shared part, the kit's cell Liberty by corner, the specification's limits and the open items |
 | `doc/` | the specification, the interface, the design review, verification, integration notes and release notes |
 | `runs/` | the runs table and run records |
