@@ -146,6 +146,11 @@ revision 0.1.3 the same check passed within 16 ps (r21). Every other view check 
 endpoint that two path groups report (the shift mode's ``rst_n`` through the reset bypass to the SRAM enables) by
 its nearest sign-off figure (commit 1b90ea3).
 
+The derivative's reports (``make compact-reports``) read +0.669 ns of setup on the sign-off's slow extraction, with
+and without the sign-off's case analysis (finding a of release 1.3's review, where r24 had read 0.941 and 0.646 ns),
+against the sign-off's +0.658 ns. Its least fast-corner hold endpoints after the clock ECO are SRAM data inputs, from
+0.061 ns on membrane bank 0's ``A_DIN[43]``.
+
 Release 1.4's routing
 ---------------------
 

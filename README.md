@@ -121,8 +121,8 @@ Open: the routed slow-corner `clk` mean (r22 +0.077 ns by the own check, r24 +0.
 0.05; two attempts have missed it); a layout and sign-off of the controller with commit ed334d3's counter (setup and the
 power goal are judged there); a layout with r25's diodes and the strict antenna deck on it;
 the release run with `make signoff`; the views and the release notes' final figures. The review findings of release
-1.3: (a) is traced (runs/r22_bist_trial.rst) and the derivative's reports add the report with the sign-off's case
-analysis, not yet run; (b) is in the release targets; (c) ran on release 1.0's and r22's GDS, and the release targets
+1.3: (a) is traced (runs/r22_bist_trial.rst), and on r27's derivative the timing report reads +0.669 ns of setup
+with and without the sign-off's case analysis, against the sign-off's +0.658 ns; (b) is in the release targets; (c) ran on release 1.0's and r22's GDS, and the release targets
 run it on the derivative's and this release's GDS, which r24 had not reached.
 
 ### Release 1.1, the 103 MHz macro
@@ -179,7 +179,7 @@ figures below come from run r27 at commit 8cd47a9 unless the source names anothe
 | Setup at the slow corner, core clock 9.708 ns | WNS >= 0 | +0.658 ns (func), +3.789 ns (shift) | sign-off, r27 |
 | Hold at every corner | >= 0 | +0.061 ns fast, +0.114 ns typical, +0.163 ns slow | sign-off, r27 |
 | No SRAM access while `rst_n` is asserted | none | 0 in 1,030 cycles of reset and 0 in the two synchronizer cycles after it | own SRAM reset check on the routed netlist, r27 |
-| Ten least hold endpoints | named with cause | all SRAM inputs before the clock ECO (membrane A_DIN from `u_neuron` level registers, count banks' A_BM from `u_binning.slot_mask[7]`, A_ADDR from `u_binning.cnt_address`), 0.067 to 0.094 ns fast | `compact/hold_report.tcl` on the sign-off's extraction, r27 before the ECO |
+| Ten least hold endpoints | named with cause | all SRAM inputs: membrane A_DIN from `u_neuron` level registers (membrane bank 0 least, behind its delayed clock), count bank 1's A_BM from `u_binning.slot_mask[7]` and count bank 0's A_ADDR from `u_binning.cnt_address`, 0.061 to 0.077 ns fast | `compact/hold_report.tcl` on the sign-off's extraction, r27 |
 | Placed setup, before the tree | within 5% of the period (-0.485 ns) | +1.396 ns (SRAM reads +1.400 ns) | grade timing report on the placement estimate, revision 0.1.3, r21 at 1e5ddc6 |
 | Clock insertion, every flop and SRAM | <= 2.7 ns | 2.651 ns to flops, 2.191 ns to SRAMs | own clock report, r27 |
 | Clock skew, flops and SRAMs | <= 0.6 ns | 0.511 ns (0.272 ns among flops), SRAM lead 0.328 ns slow, 0.141 ns fast; 0.603 ns before the clock ECO | the same |
