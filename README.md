@@ -51,6 +51,9 @@ Release 1.0 (`antlia_sce`), the frozen start of release 1.1's ECO, times at +0.4
 r19 and r21 were not built again, so they were not timed on revision 0.1.4. The scripts of release 1.1's first ECO
 (`eco/release_1_1.tcl`) still run in `make signoff`, because the repair is an ECO on its database.
 
+Releases 1.1 to 1.3 are not signed off: their views fail the model check and the grade's `clk` mean misses its
+limit (`signoff/pending`), and no `make signoff` on a clean checkout has passed since the repair.
+
 `signoff/pending` lists two misses of the project's own checks:
 
 * The views of all three macros fail their model check. On revision 0.1.4 of the cell Liberty the timing models
@@ -127,8 +130,8 @@ run it on the derivative's and this release's GDS, which r24 had not reached.
 
 ### Release 1.1, the 103 MHz macro
 
-Release 1.1 is signed off. It is release 1.0 with two changes made as engineering change orders on the routed
-layout (release notes, Release 1.1): a register write that waits on a pass holds a window end that waits behind
+Release 1.1 has SIGNOFF PASS but is not signed off (Status). It is release 1.0 with two changes made as
+engineering change orders on the routed layout (release notes, Release 1.1): a register write that waits on a pass holds a window end that waits behind
 the pass until the written value is in its register (`eco/release_1_1.patch`, on release 1.0's database), and the
 SRAM enables are held low while the core reset is asserted (`eco/sram_reset.patch`, on the first ECO's database).
 Its configuration is `signoff/antlia_sce_reset.toml`, whose `[frozen]` table holds the ports, pins, outline, clock
