@@ -130,14 +130,14 @@ run it on the derivative's and this release's GDS, which r24 had not reached.
 
 ### Release 1.1, the 103 MHz macro
 
-Release 1.1 has SIGNOFF PASS but is not signed off (Status). It is release 1.0 with two changes made as
-engineering change orders on the routed layout (release notes, Release 1.1): a register write that waits on a pass holds a window end that waits behind
-the pass until the written value is in its register (`eco/release_1_1.patch`, on release 1.0's database), and the
-SRAM enables are held low while the core reset is asserted (`eco/sram_reset.patch`, on the first ECO's database).
-Its configuration is `signoff/antlia_sce_reset.toml`, whose `[frozen]` table holds the ports, pins, outline, clock
-tree and placement of the first ECO's database. Releases are named by their commit: release 1.0 is commit 3318476,
-and the repaired release 1.1 is commit 512099d. The figures below come from run r27 on revision 0.1.4 of the
-cell Liberty unless the source says otherwise.
+Release 1.1 has SIGNOFF PASS but is not signed off (Status). It is release 1.0 with two changes made as engineering
+change orders on the routed layout (release notes, Release 1.1): a register write that waits on a pass holds a
+window end that waits behind the pass until the written value is in its register (`eco/release_1_1.patch`, on
+release 1.0's database), and the SRAM enables are held low while the core reset is asserted (`eco/sram_reset.patch`,
+on the first ECO's database). Its configuration is `signoff/antlia_sce_reset.toml`, whose `[frozen]` table holds the
+ports, pins, outline, clock tree and placement of the first ECO's database. Releases are named by their commit:
+release 1.0 is commit 3318476, and the repaired release 1.1 is commit 512099d. The figures below come from run r27
+on revision 0.1.4 of the cell Liberty unless the source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
