@@ -35,6 +35,8 @@ comparisons.
    * - ``antlia_sce_slow_1p08V_125C.lib``, ``antlia_sce_fast_1p32V_m40C.lib``
      - timing models of the ports at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with the
        arcs of both modes
+   * - ``antlia_sce_slow_1p08V_125C_ocv.tsv``, ``antlia_sce_fast_1p32V_m40C_ocv.tsv``
+     - per output and mode, the slack that the other side of the clock-to-output arc takes away
    * - ``antlia_sce.v``, ``antlia_sce.pg.v``
      - netlist of the final database, without and with supply pins
    * - ``antlia_sce_slow_1p08V_125C.spef``, ``antlia_sce_fast_1p32V_m40C.spef``
@@ -49,11 +51,22 @@ copy (revision 0.1.3) gives one value, and the upper end is taken for late paths
 timing figures of these notes rest on revision 0.1.4 where they come from run r27, and on revision 0.1.3 where they
 come from an earlier run.
 
-The timing models hold one value per arc, written from the late side. On revision 0.1.4 the early side of the netlist
-is faster, so the repaired release 1.1's models overstate the early (hold) slack at the outputs by up to 0.111 ns at
-the slow corner and 0.062 ns at the fast corner (run r27, 58 and 59 ports beyond the views' tolerance of 0.030 ns).
-Until the models carry the early side, the chip must time hold at the registers behind the block's outputs with the
-netlist and the extraction, which agree with the sign-off within 5 ps. This miss is listed in ``signoff/pending``.
+A clock-to-output arc of a timing model holds one value for both sides of the analysis. The slow-corner model holds
+the late one, for setup, and the fast-corner model the early one, for hold. On revision 0.1.4 the early side of the
+netlist is faster by the lower ends of the capacitance ranges, so the early arcs are written from a copy of the cell
+Liberty with every range at its lower end, made in the views' log folder when the views are written. Every other arc
+is written from the kit's Liberty as it is. The grade and the derivative take their early arcs the same way, with
+the derate in them.
+
+Each views folder lists per output and mode what the other side of the arc would take away
+(``antlia_sce_slow_1p08V_125C_ocv.tsv`` for hold and ``antlia_sce_fast_1p32V_m40C_ocv.tsv`` for setup). For release
+1.1 on the database of run r27 that is up to 0.111 ns of hold at the slow corner (``scan_out[1]``, 0.067 ns on
+``spk_valid``) and up to 0.068 ns of setup at the fast corner. The chip therefore times setup at the registers behind
+the block's outputs with the slow-corner model and hold with the fast-corner model. Where it times hold at the slow
+corner or setup at the fast corner, it subtracts the listed figure from each output's slack, and the netlist is not
+needed. The views' model check compares every port on both sides with the netlist timed on revision 0.1.4, taking
+the other side of an output from the netlist's arrival on the model's side. On the databases of run r27 the models
+of all three macros agree with it within the tolerance of 0.030 ns (0.024 ns at most, on ``reg_wdata[10]``).
 
 The netlists contain the 129 antenna diodes, because the extraction names their pins, and leave out the fill cells.
 OpenSTA warns at every supply connection of the netlist with supply pins, since the cell Liberty has no supply pins

@@ -21,7 +21,7 @@ corners=(slow_1p08V_125C fast_1p32V_m40C)
 declare -A sram_corner=([slow_1p08V_125C]=slow_1p08V_125C [fast_1p32V_m40C]=fast_1p32V_m55C)
 modes=(func shift)
 
-# derated timing models
+# timing models
 # With OCV_DERATE the models carry the derate in their arcs. A clock-to-output arc holds one value, which is the
 # late one at the slow corner for setup and the early one at the fast corner for hold.
 ocv=${OCV_DERATE:-}
@@ -98,18 +98,16 @@ for corner in "${corners[@]}"; do
 
   # timing model, one corner a session
   # With several corners loaded, every model would take the slow clock-to-output.
-  derate=()
-  if [ -n "$ocv" ]; then
-    derate=(OCV_DERATE="$ocv" WORK="$log")
-    if [ "${output_side[$corner]}" = early ]; then
-      step "liberty_early_$corner" env ODB="$odb" SPEF="$views/${design}_$corner.spef" LIBERTY="$liberty" \
-        MODEL_SDC="$log/model_$corner.sdc" CORNER="$corner" LIB_OUT="$log/early_$corner.lib" "${derate[@]}" \
-        ONE_SIDE=early openroad -exit -no_init -threads 2 scripts/views_liberty.tcl
-      derate+=(OUTPUT_ARCS="$log/early_$corner.lib")
-    fi
+  settings=(WORK="$log")
+  [ -n "$ocv" ] && settings+=(OCV_DERATE="$ocv")
+  if [ "${output_side[$corner]}" = early ]; then
+    step "liberty_early_$corner" env ODB="$odb" SPEF="$views/${design}_$corner.spef" LIBERTY="$liberty" \
+      MODEL_SDC="$log/model_$corner.sdc" CORNER="$corner" LIB_OUT="$log/early_$corner.lib" "${settings[@]}" \
+      ONE_SIDE=early openroad -exit -no_init -threads 2 scripts/views_liberty.tcl
+    settings+=(OUTPUT_ARCS="$log/early_$corner.lib")
   fi
   step "liberty_$corner" env ODB="$odb" SPEF="$views/${design}_$corner.spef" LIBERTY="$liberty" \
-    MODEL_SDC="$log/model_$corner.sdc" CORNER="$corner" LIB_OUT="$views/${design}_$corner.lib" "${derate[@]}" \
+    MODEL_SDC="$log/model_$corner.sdc" CORNER="$corner" LIB_OUT="$views/${design}_$corner.lib" "${settings[@]}" \
     openroad -exit -no_init -threads 2 scripts/views_liberty.tcl
 done
 
@@ -119,27 +117,24 @@ step abstract env ODB="$odb" GDS="$results/6_final.gds" LEF="$views/$design.lef"
 step gds env GDS="$views/$design.gds" LEF="$views/$design.lef" LAYER_MAP="$layer_map" "$PYTHON_EXE" scripts/views_gds.py
 for corner in "${corners[@]}"; do
   liberty="$cells/sg13g2_stdcell_$corner.lib $srams/${sram}_${sram_corner[$corner]}.lib"
-  derate=()
-  [ -n "$ocv" ] && derate=(OCV_DERATE="$ocv" OUTPUT_SIDE="${output_side[$corner]}")
+  settings=(OUTPUT_SIDE="${output_side[$corner]}")
+  [ -n "$ocv" ] && settings+=(OCV_DERATE="$ocv")
   for mode in "${modes[@]}"; do
     step "timing_${mode}_$corner" env NETLIST="$views/$design.v" LIBERTY="$liberty" SPEF="$views/${design}_$corner.spef" \
       SDC="$views/${design}_${mode}_$corner.sdc" MODE="$mode" CORNER="$corner" REPORT="$report" \
-      SIGNOFF_TIMING="$signoff/timing" PORTS="$log/ports_${mode}_$corner.tsv" "${derate[@]}" \
+      SIGNOFF_TIMING="$signoff/timing" PORTS="$log/ports_${mode}_$corner.tsv" "${settings[@]}" \
       sta -no_splash -exit scripts/views_timing.tcl
-    table=()
-    [ -n "$ocv" ] && table=(MODE="$mode" OCV_TABLE="$log/ocv_${mode}_$corner.tsv")
     step "model_${mode}_$corner" env MODEL="$views/${design}_$corner.lib" CELLS="$cells/sg13g2_stdcell_$corner.lib" \
       NETLIST="$views/$design.v" SDC="$views/${design}_${mode}_$corner.sdc" PORTS="$log/ports_${mode}_$corner.tsv" \
-      WORK="$log" "${derate[@]}" "${table[@]}" sta -no_splash -exit scripts/views_model.tcl
+      WORK="$log" MODE="$mode" OCV_TABLE="$log/ocv_${mode}_$corner.tsv" "${settings[@]}" \
+      sta -no_splash -exit scripts/views_model.tcl
   done
 
   # what a clock-to-output arc leaves out, per output and mode
-  if [ -n "$ocv" ]; then
-    printf 'port\tmode\tcheck\tsubtract_ns\n' >"$views/${design}_${corner}_ocv.tsv"
-    for mode in "${modes[@]}"; do
-      cat "$log/ocv_${mode}_$corner.tsv" >>"$views/${design}_${corner}_ocv.tsv" || failed+=("ocv_table_$corner")
-    done
-  fi
+  printf 'port\tmode\tcheck\tsubtract_ns\n' >"$views/${design}_${corner}_ocv.tsv"
+  for mode in "${modes[@]}"; do
+    cat "$log/ocv_${mode}_$corner.tsv" >>"$views/${design}_${corner}_ocv.tsv" || failed+=("ocv_table_$corner")
+  done
 done
 corner=${corners[0]}
 step timing_supply_netlist env NETLIST="$views/$design.pg.v" \

@@ -1,21 +1,12 @@
 # run as: ODB=... SPEF=... LIBERTY="CELLS SRAM" MODEL_SDC=... CORNER=slow_1p08V_125C LIB_OUT=... \
-#   [OCV_DERATE=0.05 WORK=... [ONE_SIDE=early] [OUTPUT_ARCS=model.lib]] \
+#   [WORK=... [OCV_DERATE=0.05] [ONE_SIDE=early] [OUTPUT_ARCS=model.lib]] \
 #   openroad -exit -no_init scripts/views_liberty.tcl
-if {![info exists ::env(OCV_DERATE)]} {
-  foreach library $::env(LIBERTY) {
-    read_liberty $library
-  }
-  read_db $::env(ODB)
-  read_sdc $::env(MODEL_SDC)
-  read_spef $::env(SPEF)
-  write_timing_model -library_name antlia_sce_$::env(CORNER) -cell_name antlia_sce $::env(LIB_OUT)
-  exit
-}
-
-# derated model
+# copies of the libraries
 # write_timing_model leaves set_timing_derate out of every arc, so the derate is carried by copies of the libraries
 # and the extraction read as the early and the late side instead. Cell delay tables and the resistance unit are
-# scaled, while constraint and transition tables are not, as with the committed derates.
+# scaled, while constraint and transition tables are not, as with the committed derates. A one-sided copy also
+# takes that side's end of every input pin's capacitance range, because the timer writes the arcs from the upper
+# end, which only the late side uses.
 proc contents {name} {
   set channel [open $name]
   set text [read $channel]
@@ -29,10 +20,30 @@ proc write_file {name text} {
   close $channel
 }
 
+proc one_sided_ranges {source text side} {
+  set count [regexp -all {capacitance_range} $text]
+  set number {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?}
+  set kept [dict get {early \\2 late \\4} $side]
+  set done [regsub -all "((?:rise|fall)_capacitance_range\\s*\\(\\s*)($number)(\\s*,\\s*)($number)(\\s*\\))" $text \
+    "\\1$kept\\3$kept\\5" text]
+  if {$done != $count} {
+    error "$source: $done of $count capacitance ranges understood"
+  }
+  return $text
+}
+
 proc scaled_library {source side factor} {
   set text [contents $source]
   if {![regsub -line {^library\s*\(\s*"?([^")\s]+)"?\s*\)} $text "library (\\1_$side)" text]} {
     error "$source has no library name"
+  }
+  if {$::one_side ne ""} {
+    set text [one_sided_ranges $source $text $side]
+  }
+  if {$factor == 1.0} {
+    set name [file join $::env(WORK) ${side}_[file tail $source]]
+    write_file $name $text
+    return $name
   }
   set tables [regexp -all -indices -inline {cell_(?:rise|fall)\s*\([^)]*\)\s*\{[^\}]*?values\s*\(([^)]*)\)} $text]
   set count [regexp -all {\mcell_(?:rise|fall)\s*\(} $text]
@@ -72,32 +83,52 @@ proc scaled_parasitics {source side factor} {
   return $name
 }
 
-set derate $::env(OCV_DERATE)
-if {![string is double -strict $derate] || $derate <= 0 || $derate >= 0.5} {
-  error "OCV_DERATE $derate is not a fraction between 0 and 0.5"
+set one_side {}
+if {[info exists ::env(ONE_SIDE)]} {
+  set one_side $::env(ONE_SIDE)
+  if {$one_side ni {early late}} {
+    error "ONE_SIDE $one_side is neither early nor late"
+  }
+}
+set derate 0.0
+if {[info exists ::env(OCV_DERATE)]} {
+  set derate $::env(OCV_DERATE)
+  if {![string is double -strict $derate] || $derate <= 0 || $derate >= 0.5} {
+    error "OCV_DERATE $derate is not a fraction between 0 and 0.5"
+  }
 }
 set factor(early) [expr {1.0 - $derate}]
 set factor(late) [expr {1.0 + $derate}]
 set roles {-min early -max late}
-if {[info exists ::env(ONE_SIDE)]} {
-  set roles [list {} $::env(ONE_SIDE)]
+if {$one_side ne ""} {
+  set roles [list {} $one_side]
 }
 
-# early and late copies
+# libraries and extraction, or their copies
 set scratch {}
-foreach {role side} $roles {
+if {$one_side eq "" && $derate == 0.0} {
   foreach library $::env(LIBERTY) {
-    set copy [scaled_library $library $side $factor($side)]
-    lappend scratch $copy
-    read_liberty {*}$role $copy
+    read_liberty $library
+  }
+} else {
+  foreach {role side} $roles {
+    foreach library $::env(LIBERTY) {
+      set copy [scaled_library $library $side $factor($side)]
+      lappend scratch $copy
+      read_liberty {*}$role $copy
+    }
   }
 }
 read_db $::env(ODB)
 read_sdc $::env(MODEL_SDC)
-foreach {role side} $roles {
-  set copy [scaled_parasitics $::env(SPEF) $side $factor($side)]
-  lappend scratch $copy
-  read_spef {*}$role $copy
+if {$derate == 0.0} {
+  read_spef $::env(SPEF)
+} else {
+  foreach {role side} $roles {
+    set copy [scaled_parasitics $::env(SPEF) $side $factor($side)]
+    lappend scratch $copy
+    read_spef {*}$role $copy
+  }
 }
 write_timing_model -library_name antlia_sce_$::env(CORNER) -cell_name antlia_sce $::env(LIB_OUT)
 file delete {*}$scratch

@@ -1,21 +1,21 @@
 # run as: MODEL=antlia_sce_slow_1p08V_125C.lib CELLS=.../sg13g2_stdcell_slow_1p08V_125C.lib NETLIST=antlia_sce.v \
-#   SDC=... PORTS=ports.tsv WORK=... [OCV_DERATE=0.05 OUTPUT_SIDE=late MODE=func OCV_TABLE=...] \
+#   SDC=... PORTS=ports.tsv WORK=... [OUTPUT_SIDE=late MODE=func OCV_TABLE=... [OCV_DERATE=0.05]] \
 #   sta -no_splash -exit scripts/views_model.tcl
 # PORTS is the port timing that scripts/views_timing.tcl wrote from the full netlist with the same constraints.
 
 # settings
 # The model's constraint arcs are single values, taken at the transition that an sg13g2_buf_2 gives at each
 # port. The cfg_clk port drives 128 fF of wire, which the model takes as a lumped pin load behind a ramp at the
-# port, and that moves the cfg_clk arcs by up to 28 ps. Every other port agrees within 16 ps, or 19 ps in a model
-# that carries the derate.
+# port, and that moves the cfg_clk arcs by up to 28 ps. Every other port agrees within 17 ps.
 set tolerance 0.030
 # The reset bounds are max delays that ignore the clock latency, while the model turns each reset into a
 # recovery arc against its clock pin, so the two are different checks.
 set uncompared {rst_n cfg_rst_n}
-# A model written with OCV_DERATE carries the derate. Its input checks are compared with the derated netlist. Its
-# clock-to-output arcs hold one side only (OUTPUT_SIDE), so the outputs are compared with the netlist derated to
-# that side on both, and what the other side loses is written to OCV_TABLE.
+# A model written with OCV_DERATE carries the derate, so its input checks are compared with the derated netlist.
+# Its clock-to-output arcs hold one side only (OUTPUT_SIDE), so the outputs are compared with the netlist's arrival
+# on that side against both sides' required times, and what the other side loses is written to OCV_TABLE.
 set derated_model [info exists ::env(OCV_DERATE)]
+set one_sided [info exists ::env(OUTPUT_SIDE)]
 
 set check_label "views model [file tail $::env(MODEL)] with [file tail $::env(SDC)]"
 source [file join [file dirname [info script]] views_report.tcl]
@@ -111,7 +111,7 @@ set optimism {}
 set table {}
 while {[gets $channel line] >= 0} {
   set fields [split $line \t]
-  if {[llength $fields] != ($derated_model ? 5 : 4)} {
+  if {[llength $fields] != ($one_sided ? 5 : 4)} {
     result FAIL "port timing" "unparsed line in [file tail $::env(PORTS)]: $line"
     finish
   }
@@ -128,9 +128,10 @@ while {[gets $channel line] >= 0} {
   set figure [dict get $model $key]
   dict unset model $key
   set output [expr {[dict get $direction $name] ne "input"}]
-  set reference $nominal
-  if {$derated_model} {
-    set reference [expr {$output ? $one_side : $derated}]
+  set reference [expr {$derated_model ? $derated : $nominal}]
+  set both_sides $reference
+  if {$one_sided && $output} {
+    set reference $one_side
   }
   if {$reference eq "none" && $figure eq "none"} continue
   if {$reference eq "none" || $figure eq "none"} {
@@ -148,13 +149,13 @@ while {[gets $channel line] >= 0} {
   if {$derated ne "none"} {
     dict lappend optimism $side [list [expr {$figure - $derated}] $name]
   }
-  if {$derated_model && $output && $side ne [dict get {late max early min} $::env(OUTPUT_SIDE)]} {
-    if {$derated eq "none"} {
-      lappend unmatched "$key (no derated netlist figure)"
+  if {$one_sided && $output && $side ne [dict get {late max early min} $::env(OUTPUT_SIDE)]} {
+    if {$both_sides eq "none"} {
+      lappend unmatched "$key (no netlist figure on both sides)"
       continue
     }
     set check [dict get {max setup min hold} $side]
-    lappend table [join [list $name $::env(MODE) $check [format %.3f [expr {$figure - $derated}]]] \t]
+    lappend table [join [list $name $::env(MODE) $check [format %.3f [expr {$figure - $both_sides}]]] \t]
   }
 }
 close $channel
@@ -173,7 +174,7 @@ dict for {side values} $optimism {
   lassign [lindex [lsort -real -decreasing -index 0 $values] 0] most name
   result INFO "$label, $side" [format "up to %.3f ns above the derated netlist (%s)" $most $name]
 }
-if {$derated_model} {
+if {$one_sided} {
   set channel [open $::env(OCV_TABLE) w]
   puts -nonewline $channel [join [lmap row $table { string cat $row \n }] {}]
   close $channel

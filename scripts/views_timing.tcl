@@ -1,5 +1,5 @@
 # run as: NETLIST=... LIBERTY="CELLS SRAM" SPEF=... SDC=... MODE=func CORNER=slow_1p08V_125C REPORT=.../report.json \
-#   SIGNOFF_TIMING=.../timing [PORTS=ports.tsv [OCV_DERATE=0.05 OUTPUT_SIDE=late]] \
+#   SIGNOFF_TIMING=.../timing [PORTS=ports.tsv [OUTPUT_SIDE=late [OCV_DERATE=0.05]]] \
 #   sta -no_splash -exit scripts/views_timing.tcl
 package require json
 
@@ -217,21 +217,51 @@ if {[info exists ::env(PORTS)]} {
     }
     return $found
   }
-  set derated [port_slacks]
 
-  # A derated model's clock-to-output arc holds one side of the derate, which a fifth column gives on both sides.
-  if {[info exists ::env(OCV_DERATE)]} {
-    set factor [dict get [list late [expr {1.0 + $::env(OCV_DERATE)}] early [expr {1.0 - $::env(OCV_DERATE)}]] \
-      $::env(OUTPUT_SIDE)]
-    foreach kind {cell_delay net_delay} {
-      set_timing_derate -early -$kind $factor
-      set_timing_derate -late -$kind $factor
+  # A model's clock-to-output arc holds one side (OUTPUT_SIDE) of the arrival at an output, so a fifth column
+  # times that arrival against the other side's required time as well. The netlist's two sides differ by the
+  # derates and by the ends of the cell Liberty's capacitance ranges. The column takes the derates only where the
+  # model carries them.
+  proc one_sided_slacks {found side} {
+    set kept [dict get {late max early min} $side]
+    set other [dict get {max min min max} $kept]
+    foreach port [get_ports *] {
+      set name [plain $port]
+      if {$name in $::clock_ports || [get_property $port direction] eq "input"} continue
+      set worst none
+      # A search frees the paths of the one before, so each figure is read at once.
+      foreach edge {rise fall} {
+        set path [lindex [find_timing_paths -${edge}_to $port -path_delay $kept] 0]
+        if {$path eq ""} continue
+        set arrival [$path data_arrival_time]
+        set path [lindex [find_timing_paths -${edge}_to $port -path_delay $other] 0]
+        if {$path eq ""} continue
+        set slack [expr {([$path data_required_time] - $arrival) * 1e9}]
+        if {$other eq "min"} {
+          set slack [expr {-$slack}]
+        }
+        if {$worst eq "none" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      if {$worst ne "none"} {
+        set worst [format %.4f $worst]
+      }
+      dict set found $name,$other $worst
     }
-    set one_side [port_slacks]
+    return $found
   }
 
+  set derated [port_slacks]
+  if {[info exists ::env(OUTPUT_SIDE)] && [info exists ::env(OCV_DERATE)]} {
+    set one_side [one_sided_slacks $derated $::env(OUTPUT_SIDE)]
+  }
   unset_timing_derate
   set nominal [port_slacks]
+  if {[info exists ::env(OUTPUT_SIDE)] && ![info exists ::env(OCV_DERATE)]} {
+    set one_side [one_sided_slacks $nominal $::env(OUTPUT_SIDE)]
+  }
+
   set channel [open $::env(PORTS) w]
   dict for {key slack} $nominal {
     set fields [list {*}[split $key ,] $slack [dict get $derated $key]]
