@@ -52,6 +52,8 @@ export POST_GLOBAL_PLACE_TCL = $(GRADE_ROOT)/place.tcl
 export CLK_MEAN_TARGET = 2.135 0.938
 export CFG_CLK_MEAN_TARGET = 1.239 0.534
 export CFG_CLOCK_ROOT_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# The hook moves each lockup latch beside its launching register, then builds release 1.1's tree.
+export PRE_CTS_TCL = $(GRADE_ROOT)/clock_tree.tcl
 export POST_CTS_TCL = $(GRADE_ROOT)/cts.tcl
 
 # routing
