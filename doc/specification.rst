@@ -636,7 +636,9 @@ The floorplan is release 1.1's, with three additions.
 The core clock's tree is built as in release 1.1, with its register balance of 0.08 ns. Release 1.1's mean arrivals
 at the registers, as the port budgets count them, are 2.226 ns for ``clk`` and 1.191 ns for ``cfg_clk`` at the slow
 corner and 0.950 ns and 0.503 ns at the fast corner, and the grade keeps each within 50 ps at both corners in two
-steps. At the tree stage a buffer is put between the ``cfg_clk`` pin and the tool's tree, among the tree's first
+steps. Before the tree is built, each lockup latch moves beside the register that launches into it, because the
+stitching leaves it beside the register that it feeds, and a latch far from its clock gate's other sinks delays that
+gate's whole branch, which the register balance then follows. At the tree stage a buffer is put between the ``cfg_clk`` pin and the tool's tree, among the tree's first
 cells, in the size that brings the placement estimate closest to release 1.1's. After routing, the database is
 extracted as the sign-off extracts it, and the root cell of each clock and the buffers that it drives take the sizes
 that bring the means closest, because the routed trees moved by up to 0.09 ns from the estimate.
