@@ -80,7 +80,9 @@ views:
 # stayed at 12 to 16 with 20 to 28 threads asked for, since a flow keeps its threads busy only in some steps. The
 # grade's, the derivative's and the self-test release's sign-offs need release 1.1's final database for [frozen], so
 # each starts once its flow and the ECO have ended (build/eco/flow.status), at 4 jobs, beside release 1.1's.
-# Side logs: build/{g115,compact,bist}/flow.log and release.log. Last, the self-test release's views are compared
+# Release 1.1's sign-off runs beside the repair's ECO and sign-off, since the ECO starts from an extraction of
+# its own; in run r28 the sign-off of release 1.1 took about 1.5 hours at 4 jobs. Side logs:
+# build/{g115,compact,bist}/flow.log and release.log, and build/eco/release.log. Last, the self-test release's views are compared
 # with release 1.1's for the integration notes (build/bist/reports/views_compare.txt).
 ECO_FINAL = $(ECO_RESULTS)/6_final.odb
 WAIT_FOR_ECO = while [ ! -f build/eco/flow.status ]; do sleep 30; done; test "$$(cat build/eco/flow.status)" = 0
@@ -104,9 +106,11 @@ signoff:
 	$(MAKE) release-1-0 || status=1; \
 	$(MAKE) eco; echo $$? >build/eco/flow.status; \
 	test "$$(cat build/eco/flow.status)" = 0 || status=1; \
-	$(MAKE) release-1-1 SIGNOFF_JOBS=4 || status=1; \
-	$(MAKE) reset-eco || status=1; \
+	$(MAKE) release-1-1 SIGNOFF_JOBS=4 >build/eco/release.log 2>&1 & \
+	release=$$!; \
+	$(MAKE) reset-eco SIGNOFF_JOBS=4 || status=1; \
 	$(MAKE) release-1-1-reset SIGNOFF_JOBS=4 || status=1; \
+	wait $$release || { status=1; echo "release failed: build/eco/release.log"; }; \
 	wait $$bist $$grade $$compact; \
 	for part in g115 compact bist; do \
 		test "$$(cat build/$$part/flow.status)" = 0 || { status=1; echo "flow failed: build/$$part/flow.log"; }; \

@@ -6,7 +6,7 @@ RESET_WORK = $(CURDIR)/build/reset/flow
 RESET_RESULTS = $(RESET_WORK)/results/ihp-sg13g2/antlia_sce/base
 RESET_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/eco/reset_config.mk WORK_HOME=$(RESET_WORK) \
 	NUM_CORES=$(FLOW_CORES)
-ECO_PARASITICS = build/signoff/eco/parasitics
+ECO_PARASITICS = build/signoff/eco_start/parasitics
 KIT_CELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 # the kit's cell Liberty (revision 0.1.4), as the sign-off reads it, for the ECO's repair and reports
 KIT_LIBS = SLOW_LIB_FILES="$(KIT_CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib" \
@@ -39,7 +39,10 @@ reset-patch: reset-synth
 	diff eco/sram_reset.tcl build/reset/patch/sram_reset.tcl
 
 # the ECO on release 1.1's routed database, on its sign-off extraction
+# The extraction is the sign-off's, run on its own, so that the repair need not wait for release 1.1's whole
+# sign-off.
 reset-eco: reset-patch
+	signoff run $(ECO_CONFIG) --only parasitics --out build/signoff/eco_start -j $(SIGNOFF_JOBS)
 	mkdir -p $(RESET_RESULTS) $(RESET_WORK)/logs/ihp-sg13g2/antlia_sce/base $(RESET_WORK)/reports/ihp-sg13g2/antlia_sce/base
 	cp $(ECO_RESULTS)/6_final.odb $(RESET_RESULTS)/eco_start.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(RESET_RESULTS)/eco_start.sdc
