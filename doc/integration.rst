@@ -388,23 +388,24 @@ What the chip must not change:
 * The derate of the timing models. The grade's models already carry the sign-off's 5% derate, so the chip must not
   derate the macro's arcs again (``set_timing_derate`` of 1.0 on the macro instance, or no derate on its cell).
 
-.. list-table:: Mean clock arrival at the registers, own clock report of run r27 against release 1.1 (run r15)
+.. list-table:: Mean clock arrival at the registers, own clock report of run r28 against release 1.1 (run r15)
    :header-rows: 1
 
    * - Clock
      - Slow corner, grade / 1.1 (ns)
      - Fast corner, grade / 1.1 (ns)
    * - ``clk``
-     - 2.309 / 2.226
-     - 0.986 / 0.950
+     - 2.231 / 2.226
+     - 0.940 / 0.950
    * - ``cfg_clk``
-     - 1.191 / 1.191
-     - 0.492 / 0.503
+     - 1.237 / 1.191
+     - 0.504 / 0.503
 
-The grade's ``clk`` mean of run r27 lies 83 ps after release 1.1's at the slow corner, over the 50 ps that the
-specification allows (``signoff/pending``). A chip that balances its tree to release 1.1 sees the grade's registers
-that much later at the slow corner and 36 ps later at the fast corner, and its port budgets move by as much. In run
-r19, on revision 0.1.3 of the cell Liberty, the grade lay within 13 ps of release 1.1.
+The grade's database of run r28 keeps every mean within the 50 ps that the specification allows. Its ``cfg_clk``
+mean lies 46 ps after release 1.1's at the slow corner, so a chip that balances its tree to release 1.1 sees the
+grade's configuration registers that much later there. The grade's database of run r27 had ``clk`` 83 ps late at the
+slow corner, because one scan lockup latch stretched a clock gate's branch, and is replaced by r28's once its
+sign-off has ended.
 
 A clock-to-output arc in a timing model has one value. The grade's slow-corner model holds the late one, for setup,
 and its fast-corner model the early one, for hold, and each views folder lists per output and mode what the other

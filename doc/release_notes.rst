@@ -191,6 +191,17 @@ cell Liberty, revision 0.1.4, in place of the flow platform's copy, revision 0.1
 input pin a capacitance range, and release 1.1's setup slack fell from +0.840 to +0.443 ns and its fast-corner hold
 slack from +0.101 to +0.068 ns on the same layout (run r27).
 
+On that revision the timing models' early clock-to-output arcs were up to 0.111 ns too slow, because the timer
+writes each arc from the upper end of the capacitance ranges, which only the late side uses. Every macro's views now
+take the early arcs of the fast-corner model from a copy of the cell Liberty with each range at its lower end, hold
+the late side in the slow-corner model, and list the other side per output (``antlia_sce_CORNER_ocv.tsv``), as the
+grade's views already did (Integration notes, Views).
+
+The grade built with the repair in run r27 had its ``clk`` mean 83 ps after release 1.1's at the slow corner,
+because a scan lockup latch 551 um from the other registers of its clock gate made that branch the latest. Its flow
+now moves each lockup latch beside its launching register before the tree is built, and its database of run r28
+lies within 10 ps of release 1.1's means for ``clk`` and within 46 ps for ``cfg_clk``.
+
 Known limits of release 1.1 are those of release 1.0 below, with these changes:
 
 * The waiting write of the last item of 1.0 is corrected.

@@ -51,17 +51,20 @@ Release 1.0 (`antlia_sce`), the frozen start of release 1.1's ECO, times at +0.4
 r19 and r21 were not built again, so they were not timed on revision 0.1.4. The scripts of release 1.1's first ECO
 (`eco/release_1_1.tcl`) still run in `make signoff`, because the repair is an ECO on its database.
 
-Releases 1.1 to 1.3 are not signed off: their views fail the model check and the grade's `clk` mean misses its
-limit (`signoff/pending`), and no `make signoff` on a clean checkout has passed since the repair.
+Releases 1.1 to 1.3 are not signed off: no `make signoff` on a clean checkout has passed since the repair.
 
-`signoff/pending` lists two misses of the project's own checks:
+Run r28 (runs/r28_release_run.rst) is the first `make signoff` on a fresh clone since the repair. Release 1.0 passed
+its sign-off again in it, and at the landing the sign-offs of releases 1.1 to 1.3 had passed every group but the
+longest ones (DRC and the gate-level runs among them) without a failure, and had not ended. Two misses of r27 are
+repaired, and `signoff/pending` is empty:
 
-* The views of all three macros fail their model check. On revision 0.1.4 of the cell Liberty the timing models
-  overstate the early (hold) slack at the outputs by up to 0.111 ns at the slow corner and 0.062 ns at the fast
-  corner (repaired release 1.1; the grade 0.084 and 0.043 ns, the derivative 0.110 and 0.060 ns), against the views'
-  tolerance of 0.030 ns (integration notes, Views). Every other check of the views passes.
-* The grade's `clk` mean arrival lies 83 ps after release 1.1's at the slow corner, against 50 ps (release 1.2
-  below).
+* The views' model check passes on the r27 databases of all three macros (0.024 ns at most, against 0.030 ns). Each
+  clock-to-output arc now holds the late side at the slow corner and the early side at the fast corner, and each
+  views folder lists what the other side takes away (integration notes, Views). The r28 views were not written.
+* The grade's `clk` mean arrival on r28's database is 2.231 ns at the slow corner and 0.940 ns at the fast corner,
+  +5 and -10 ps from release 1.1's, against 50 ps (r27: +83 and +36 ps). A scan lockup latch 551 um from its clock
+  gate's other registers had made that branch the latest, and the grade now moves each latch beside its launching
+  register before the tree is built (release 1.2 below).
 
 ### Release 1.4, the SRAM self-test (in progress, not signed off)
 
@@ -195,13 +198,14 @@ figures below come from run r27 at commit 8cd47a9 unless the source names anothe
 | Power at the workload | <= 49.34 mW | 49.17 mW | sign-off, r27 |
 | DRC, LVS, antennas | clean | 0 markers, 0 faults, 0 nets | sign-off, r27 |
 
-Closed: every target above. The derivative's views share the model miss of `signoff/pending` (above).
+Closed: every target above.
 
 ### Release 1.2, the 115 MHz grade
 
 Release 1.2 adds the 115 MHz grade, the function of release 1.1 closed with `clk` at 8.696 ns as a drop-in for the
 103 MHz macro (release notes, Release 1.2). It carries the SRAM reset repair and was implemented again from
-synthesis in run r27, on revision 0.1.4 of the cell Liberty, with no timing patch. Its sign-off
+synthesis in run r27, on revision 0.1.4 of the cell Liberty, with no timing patch, and again in run r28 with its
+scan lockup latches moved beside their launching registers before the tree is built. Its sign-off
 (`signoff/antlia_sce_115.toml`) holds its ports, pins, pin order and outline to release 1.1's final database
 (`[frozen]`, 4 of 4 items). The figures below come from run r27 at commit 8cd47a9.
 
@@ -213,7 +217,7 @@ synthesis in run r27, on revision 0.1.4 of the cell Liberty, with no timing patc
 | Placed setup, before the tree | within 5% of the period (-0.435 ns) | +0.394 ns (SRAM reads) | grade timing report on the placement estimate, revision 0.1.3, r19 at 7f2d246 |
 | Clock insertion, every flop and SRAM | <= 2.7 ns | 2.579 ns to flops, 2.137 ns to SRAMs | own clock report, r27 |
 | Clock skew, flops and SRAMs | <= 0.6 ns | 0.520 ns (0.241 ns among flops), SRAM lead 0.367 ns | the same |
-| Mean clock arrival against release 1.1 | within 50 ps at both corners | `clk` 2.309 / 0.986 ns (+83 ps, miss / +36 ps), `cfg_clk` 1.191 / 0.492 ns (0 / -11 ps), slow / fast | the same, against 2.226 / 0.950 and 1.191 / 0.503 ns of r15 (release 1.1 reads within 1 ps of them on revision 0.1.4 in r27) |
+| Mean clock arrival against release 1.1 | within 50 ps at both corners | r28: `clk` 2.231 / 0.940 ns (+5 / -10 ps), `cfg_clk` 1.237 / 0.504 ns (+46 / +1 ps), slow / fast; r27: `clk` 2.309 / 0.986 ns (+83 ps, miss / +36 ps) | own clock report on r28's database at 014a0b9 and r27's, against 2.226 / 0.950 and 1.191 / 0.503 ns of r15 (release 1.1 reads within 1 ps of them on revision 0.1.4 in r27) |
 | Pass cycles, fully occupied window | <= 2,299 | 2,068 (17.98 us) on the RTL and on the routed netlist | sign-off bench and gate-level simulation, r27 |
 | Cycles with the FIFO full in the workload | 0 | 0 | the same |
 | Size | about 32,000 cells | 24,728 logic cells at synthesis; 33,804 placed cells | sign-off, r27 |
@@ -245,11 +249,9 @@ Open items and known limits:
 * Some west input pins of the 103 MHz macro have no antenna diode inside the block, and the block's own Metal3 on
   `evt_y[6]` already stands at a ratio of 189 against the kit's 200, so the chip needs a diode on its side of such
   nets or very little Metal3 (integration notes, Antennas). The grade has a diode at every input pin.
-* The 103 MHz macro's timing models carry no OCV. The grade's carry the 5% derate, with one value per clock-to-output
-  arc, and list the other side per output (integration notes, The 115 MHz grade).
-* The grade's hold at the fast corner has 0.039 ns of slack. Its `clk` mean arrival at the slow corner lies 83 ps
-  after release 1.1's, over the 50 ps of the specification, with the root trim at its largest cells (listed in
-  `signoff/pending`). A chip that balances its tree to release 1.1's means sees the grade's registers that much later.
+* The 103 MHz macro's timing models carry no OCV, and the grade's carry the 5% derate. Every macro's models hold one
+  value per clock-to-output arc and list the other side per output (integration notes, Views).
+* The grade's hold at the fast corner has 0.039 ns of slack (r27; r28's database +0.042 ns).
 * The grade's scan stitching and routing repair reuse the frozen flow's hooks, with one copied and changed file
   (`grade115/scan_chains.tcl`), because the flow's files are frozen with release 1.0.
 * The derivative's hold at the fast corner has 0.061 ns of slack, on SRAM inputs. Its timing models carry the 5%
@@ -258,7 +260,6 @@ Open items and known limits:
 * The derivative's west pins stand 253.26 um lower than release 1.1's; it is not a drop-in for the 103 MHz macro.
 * The strict antenna deck of the closing guide was not run on the derivative's GDS; the sign-off's antenna check
   passed.
-* The timing models of revision 0.1.4 overstate the early slack at the outputs (above and `signoff/pending`).
 * Releases 1.0 to 1.3 have no SRAM built-in self-test and no at-speed test; their SRAMs' test pins are tied.
   Release 1.4 adds the self-test and is not signed off yet (above).
 * The release notes list the remaining known limits.
