@@ -310,3 +310,14 @@ deck's markers, and area the standard-cell area.
      - 0 router after 8 passes, 59 minutes
      - not read
      - r27_reset_repair.rst
+   * - r28
+     - d20cac7, views of 00ec912, grade of 014a0b9
+     - release run on a fresh clone (``make signoff``), stopped at the landing: release 1.0 SIGNOFF PASS; sign-offs
+       of releases 1.1 to 1.3 not ended; the self-test release in its antenna routing repair
+     - +0.504 (grade, sign-off timing group); 0.1.4
+     - 0.00
+     - +0.042 (grade, sign-off timing group, fast)
+     - 0
+     - 0 router (1.0 to 1.3); self-test release 48 after its antenna round, not ended
+     - not read
+     - r28_release_run.rst

@@ -103,6 +103,11 @@ the flow and the release targets are in place. It is not signed off:
   the cell Liberty routed clean in 20 passes (2 hours 8 minutes on a loaded machine) and was in its routing repair at
   the landing: no routed clock mean, sign-off or views yet.
 
+* Run r28, `make signoff` on a fresh clone (runs/r28_release_run.rst): the release's flow routed clean in 20
+  passes (2 hours 34 minutes), and the flow's antenna round after routing then put 111 diodes in and left its
+  detailed routing at 48 violations in the controller's corner (x 1,300 to 1,350 um, y 800 to 850 um) at the
+  landing. No sign-off, routed clock mean or views of this release yet.
+
 The figures below are r22's unless the source names r23 or r26, and rest on revision 0.1.3 of the cell Liberty.
 
 | Target | Specification | Measured | Source |
