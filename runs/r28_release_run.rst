@@ -128,3 +128,18 @@ Both own-check runs ended with status 0: floorplan, both clock reports, clock ga
 the four-state reset check (1,491 samples over 1,200 core cycles) and the SRAM reset check (0 accesses with ``rst_n``
 low and 0 in the two cycles after it) passed on the grade's and the derivative's databases. The derivative's own
 means, which it states rather than matches, are 2.344 ns for ``clk`` and 0.918 ns for ``cfg_clk`` at the slow corner.
+
+Release 1.4's routing
+---------------------
+
+The release's tree stage put the ``clk`` mean -0.016 and -0.003 ns from the tree-stage target. Detailed routing
+repeated r27's counts pass by pass and ended at 0 violations after 20 passes in 2 hours 34 minutes (06:17). The flow's
+antenna round after routing then found 68 nets over the ratio, put in 111 diodes and routed again::
+
+    violations by pass   2075  493  421  193  192  192  192  190  176  176  62  48  48  ...
+
+Every violation of the later passes lies in one spot, x 1,300 to 1,350 um and y 800 to 850 um, as Metal2 to Metal4
+shorts and spacing faults. On the global-route database the 70 um square around it holds 4,492 um2 of cells (92%),
+213 of them synthesized gates without a unit's name and 38 of the controller's. The controller region's 35%
+utilization does not reach that square. A density limit or a blockage there, and diodes that the router need not
+fit in afterwards, are the next step; neither was tried. At the landing the flow was still routing.
