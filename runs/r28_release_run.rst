@@ -140,5 +140,6 @@ antenna round after routing then found 68 nets over the ratio, put in 111 diodes
 
 Every violation of the later passes lies in one spot, x 1,300 to 1,350 um and y 800 to 850 um, as Metal2 to Metal4
 shorts and spacing faults. On the global-route database the 70 um square around it holds 4,492 um2 of cells (92%),
-213 of them synthesized gates without a unit's name and 38 of the controller's. A density limit or a blockage there, and diodes that the router need not
-fit in afterwards, are the next step; neither was tried. At the landing the flow was still routing.
+213 of them synthesized gates without a unit's name and 38 of the controller's. A density limit or a blockage there,
+and diodes that the router need not fit in afterwards, are the next step; neither was tried. At the landing the flow
+was still routing.
