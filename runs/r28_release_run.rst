@@ -112,6 +112,17 @@ Times in UTC on 24 December. Thread counts as the Makefile pins them (release 1.
    * - the derivative's flow, with its SRAM clock ECO
      - 07:42
      - status 0
+   * - release 1.1's sign-off (``antlia_sce_eco``, 4 jobs)
+     - 08:20
+     - SIGNOFF PASS, 30 passed: setup +0.443 ns, fast-corner hold +0.068 ns, 49.52 mW (the figures of r27)
+
+The top-level ``make signoff`` was terminated at 07:55:54 (``make: *** [Makefile:90: signoff] Terminated``). A
+``make -n signoff`` typed in the working copy to read the new recipe executed its lines, because they call
+``$(MAKE)``, and the ``pkill -f`` that ended its waiting loops also matched the release run's recipe shell, whose
+text holds the same loop. The parts already started ran on: release 1.1's sign-off, the grade's and the
+derivative's release targets and the self-test release's flow. The subshells that would have written their status
+files and started the self-test release's sign-off after its flow were ended with the recipe, so no part after
+07:56 is the release run's own, and the run gives no exit status.
 
 ``make signoff`` orders the repaired release 1.1 after release 1.1's whole sign-off, whose DRC alone takes about an
 hour and a half, so the repair's ECO and sign-off were started by hand at 07:25 in a second clone of the same commit
