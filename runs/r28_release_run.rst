@@ -154,3 +154,7 @@ shorts and spacing faults. On the global-route database the 70 um square around 
 213 of them synthesized gates without a unit's name and 38 of the controller's. A density limit or a blockage there,
 and diodes that the router need not fit in afterwards, are the next step; neither was tried. At the landing the flow
 was still routing.
+
+The own checks of the repaired release 1.1, run by hand in the second clone on its ECO database and its sign-off's
+extraction, ended with status 0. Its means lie 1 ps before release 1.1's r15 figures for both clocks at both
+corners (``clk`` 2.225 and 0.949 ns), and the SRAM reset check counted 0 accesses.

@@ -53,10 +53,11 @@ r19 and r21 were not built again, so they were not timed on revision 0.1.4. The 
 
 Releases 1.1 to 1.3 are not signed off: no `make signoff` on a clean checkout has passed since the repair.
 
-Run r28 (runs/r28_release_run.rst) is the first `make signoff` on a fresh clone since the repair. Release 1.0 passed
-its sign-off again in it, and at the landing the sign-offs of releases 1.1 to 1.3 had passed every group but the
-longest ones (DRC and the gate-level runs among them) without a failure, and had not ended. Two misses of r27 are
-repaired, and `signoff/pending` is empty:
+Run r28 (runs/r28_release_run.rst) started `make signoff` on a fresh clone and did not complete it: its top-level
+make was terminated by mistake after five hours, and the parts already started ran on. Release 1.0 and release 1.1
+as released passed their sign-offs again, the own checks passed on the repaired release 1.1, the grade and the
+derivative, and at the landing the sign-offs of those three had passed every group that had ended. Two misses of r27
+are repaired, and `signoff/pending` is empty:
 
 * The views' model check passes on the r27 databases of all three macros (0.024 ns at most, against 0.030 ns). Each
   clock-to-output arc now holds the late side at the slow corner and the early side at the fast corner, and each
