@@ -115,6 +115,21 @@ Times in UTC on 24 December. Thread counts as the Makefile pins them (release 1.
    * - release 1.1's sign-off (``antlia_sce_eco``, 4 jobs)
      - 08:20
      - SIGNOFF PASS, 30 passed: setup +0.443 ns, fast-corner hold +0.068 ns, 49.52 mW (the figures of r27)
+   * - the derivative's sign-off (``antlia_sce_compact``, 4 jobs)
+     - 08:39
+     - SIGNOFF PASS, 30 passed: setup +0.658 ns, fast-corner hold +0.061 ns, 49.17 mW (limit 49.34; r27's figures)
+   * - the grade's sign-off (``antlia_sce_115``, 4 jobs)
+     - 08:40
+     - SIGNOFF PASS, 30 passed: setup +0.504 ns (r27 +0.303), fast-corner hold +0.042 ns (r27 +0.039), 53.83 mW
+       (r27 54.65)
+   * - the grade's and the derivative's views (release targets)
+     - 08:45
+     - ``views: passed`` on the grade; model check 0.009 ns at most on the grade and 0.020 ns on the derivative,
+       against 0.030 ns
+   * - the self-test release's flow
+     - not ended
+     - detailed routing after the antenna round reached 0 violations at about 08:40; the flow's later stages were
+       running at the landing
 
 The top-level ``make signoff`` was terminated at 07:55:54 (``make: *** [Makefile:90: signoff] Terminated``). A
 ``make -n signoff`` typed in the working copy to read the new recipe executed its lines, because they call
@@ -158,3 +173,13 @@ was still routing.
 The own checks of the repaired release 1.1, run by hand in the second clone on its ECO database and its sign-off's
 extraction, ended with status 0. Its means lie 1 ps before release 1.1's r15 figures for both clocks at both
 corners (``clk`` 2.225 and 0.949 ns), and the SRAM reset check counted 0 accesses.
+
+What was not run
+----------------
+
+* The repaired release 1.1's sign-off (``antlia_sce_reset``) had not ended at the landing; every group that had
+  ended had passed. Its views were not written.
+* The self-test release's sign-off, routed clock mean, power, routed BIST bench, views, view differences and strict
+  antenna deck were not reached.
+* The release run gave no exit status (above), and release 1.0's own checks and views are not part of it.
+* CI time was not measured.

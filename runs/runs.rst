@@ -312,8 +312,8 @@ deck's markers, and area the standard-cell area.
      - r27_reset_repair.rst
    * - r28
      - d20cac7, views of 00ec912, grade of 014a0b9
-     - release run on a fresh clone (``make signoff``), stopped at the landing: release 1.0 SIGNOFF PASS; sign-offs
-       of releases 1.1 to 1.3 not ended; the self-test release in its antenna routing repair
+     - release run on a fresh clone (``make signoff``), top-level make terminated: SIGNOFF PASS for 1.0, 1.1 as
+       released, the grade and the derivative; repaired 1.1 not ended; self-test release not signed off
      - +0.504 (grade, sign-off timing group); 0.1.4
      - 0.00
      - +0.042 (grade, sign-off timing group, fast)

@@ -56,12 +56,14 @@ Releases 1.1 to 1.3 are not signed off: no `make signoff` on a clean checkout ha
 Run r28 (runs/r28_release_run.rst) started `make signoff` on a fresh clone and did not complete it: its top-level
 make was terminated by mistake after five hours, and the parts already started ran on. Release 1.0 and release 1.1
 as released passed their sign-offs again, the own checks passed on the repaired release 1.1, the grade and the
-derivative, and at the landing the sign-offs of those three had passed every group that had ended. Two misses of r27
-are repaired, and `signoff/pending` is empty:
+derivative, the grade and the derivative passed their sign-offs and views (`antlia_sce_115`: setup +0.504 ns, hold
++0.042 ns, 53.83 mW; `antlia_sce_compact`: r27's figures), and the repaired release 1.1's sign-off had not ended at
+the landing. Two misses of r27 are repaired, and `signoff/pending` is empty:
 
 * The views' model check passes on the r27 databases of all three macros (0.024 ns at most, against 0.030 ns). Each
   clock-to-output arc now holds the late side at the slow corner and the early side at the fast corner, and each
-  views folder lists what the other side takes away (integration notes, Views). The r28 views were not written.
+  views folder lists what the other side takes away (integration notes, Views). On r28's databases the grade's and
+  the derivative's views passed (0.009 and 0.020 ns at most); the repaired release 1.1's were not written.
 * The grade's `clk` mean arrival on r28's database is 2.231 ns at the slow corner and 0.940 ns at the fast corner,
   +5 and -10 ps from release 1.1's, against 50 ps (r27: +83 and +36 ps). A scan lockup latch 551 um from its clock
   gate's other registers had made that branch the latest, and the grade now moves each latch beside its launching
