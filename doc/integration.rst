@@ -404,8 +404,8 @@ What the chip must not change:
 The grade's database of run r28 keeps every mean within the 50 ps that the specification allows. Its ``cfg_clk``
 mean lies 46 ps after release 1.1's at the slow corner, so a chip that balances its tree to release 1.1 sees the
 grade's configuration registers that much later there. The grade's database of run r27 had ``clk`` 83 ps late at the
-slow corner, because one scan lockup latch stretched a clock gate's branch, and is replaced by r28's once its
-sign-off has ended.
+slow corner, because one scan lockup latch stretched a clock gate's branch, and is replaced by r28's, which passed
+its sign-off (``antlia_sce_115``).
 
 A clock-to-output arc in a timing model has one value. The grade's slow-corner model holds the late one, for setup,
 and its fast-corner model the early one, for hold, and each views folder lists per output and mode what the other

@@ -318,6 +318,6 @@ deck's markers, and area the standard-cell area.
      - 0.00
      - +0.042 (grade, sign-off timing group, fast)
      - 0
-     - 0 router (1.0 to 1.3); self-test release 48 after its antenna round, not ended
+     - 0 router (1.0 to 1.3; self-test release 0 after its antenna round, 48 at the longest plateau); 0 deck (1.0 to 1.3)
      - not read
      - r28_release_run.rst

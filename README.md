@@ -41,7 +41,7 @@ by one `make signoff` on a fresh clone.
 | Macro | Layout | Commit | Setup, slow | Hold, fast | Power | Sign-off |
 |---|---|---|---|---|---|---|
 | release 1.1, 103 MHz (`antlia_sce_reset`) | ECO of the repair on release 1.1's database, r27 | 512099d | +0.441 ns | +0.068 ns | 49.46 mW | SIGNOFF PASS, r27 |
-| release 1.2, 115 MHz grade (`antlia_sce_115`) | new run, r27 | 8cd47a9 | +0.303 ns | +0.039 ns | 54.65 mW | SIGNOFF PASS, r27 |
+| release 1.2, 115 MHz grade (`antlia_sce_115`) | new run with the lockup latches moved, r28 | 014a0b9 | +0.504 ns | +0.042 ns | 53.83 mW | SIGNOFF PASS, r28 |
 | release 1.3, compact derivative (`antlia_sce_compact`) | new run with an SRAM clock ECO, r27 | 8cd47a9 | +0.658 ns | +0.061 ns | 49.17 mW | SIGNOFF PASS, r27 |
 
 Release 1.1 as released (`antlia_sce_eco`, run r15's layout, rebuilt in r27) still passes its sign-off on revision
@@ -240,7 +240,7 @@ testbench (112.1 us at 103 MHz, 100.4 us at 115 MHz for the same cycles):
 | Macro | Power | SRAMs | Clock network | Energy of the workload | Source |
 |---|---|---|---|---|---|
 | 103 MHz, release 1.1 | 49.46 mW | 31.23 mW | 9.49 mW | 5,545 nJ over 112.1 us | sign-off, r27 at 512099d |
-| 115 MHz grade, release 1.2 | 54.65 mW | 34.86 mW | 9.87 mW | 5,486 nJ over 100.4 us | sign-off, r27 at 8cd47a9 |
+| 115 MHz grade, release 1.2 | 53.83 mW (r27: 54.65 mW) | 34.86 mW (r27) | 9.87 mW (r27) | 5,486 nJ over 100.4 us (r27) | sign-off, r28 at 014a0b9 (total); r27 at 8cd47a9 |
 | compact derivative, release 1.3 | 49.17 mW (limit 49.34) | 31.23 mW | 9.22 mW | 5,512 nJ over 112.1 us | sign-off, r27 at 8cd47a9 |
 
 The derivative's die is 2,737,407 um2 against release 1.1's 3,745,439 um2 (73.1%), and its clock network takes
