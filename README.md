@@ -53,12 +53,12 @@ r19 and r21 were not built again, so they were not timed on revision 0.1.4. The 
 
 Releases 1.1 to 1.3 are not signed off: no `make signoff` on a clean checkout has passed since the repair.
 
-Run r28 (runs/r28_release_run.rst) started `make signoff` on a fresh clone and did not complete it: its top-level
-make was terminated by mistake after five hours, and the parts already started ran on. Release 1.0 and release 1.1
-as released passed their sign-offs again, the own checks passed on the repaired release 1.1, the grade and the
-derivative, the grade and the derivative passed their sign-offs and views (`antlia_sce_115`: setup +0.504 ns, hold
-+0.042 ns, 53.83 mW; `antlia_sce_compact`: r27's figures), and the repaired release 1.1's sign-off had not ended at
-the landing. Two misses of r27 are repaired, and `signoff/pending` is empty:
+Run r28 (runs/r28_release_run.rst) started `make signoff` on a fresh clone and did not complete it, because its
+top-level make was terminated by mistake after 4 hours 40 minutes. The parts already started ran on. Release 1.0,
+release 1.1 as released, the grade (`antlia_sce_115`: setup +0.504 ns, hold +0.042 ns, 53.83 mW) and the derivative
+(r27's figures) passed their sign-offs, and the grade's and the derivative's views passed. The own checks passed on
+the repaired release 1.1, the grade and the derivative. The repaired release 1.1's sign-off had not ended at the
+landing. Two misses of r27 are repaired, and `signoff/pending` is empty:
 
 * The views' model check passes on the r27 databases of all three macros (0.024 ns at most, against 0.030 ns). Each
   clock-to-output arc now holds the late side at the slow corner and the early side at the fast corner, and each
