@@ -177,8 +177,9 @@ corners (``clk`` 2.225 and 0.949 ns), and the SRAM reset check counted 0 accesse
 What was not run
 ----------------
 
-* The repaired release 1.1's sign-off (``antlia_sce_reset``) had not ended at the landing; every group that had
-  ended had passed. Its views were not written.
+* The repaired release 1.1's sign-off, run by hand in the second clone, gave SIGNOFF PASS ``antlia_sce_reset``
+  (30 passed) at about 09:05: setup +0.441 ns, fast-corner hold +0.068 ns, 49.46 mW, r27's figures. Its views were
+  not written before the landing.
 * The self-test release's sign-off, routed clock mean, power, routed BIST bench, views, view differences and strict
   antenna deck were not reached.
 * The release run gave no exit status (above), and release 1.0's own checks and views are not part of it.

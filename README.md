@@ -56,9 +56,9 @@ Releases 1.1 to 1.3 are not signed off: no `make signoff` on a clean checkout ha
 Run r28 (runs/r28_release_run.rst) started `make signoff` on a fresh clone and did not complete it, because its
 top-level make was terminated by mistake after 4 hours 40 minutes. The parts already started ran on. Release 1.0,
 release 1.1 as released, the grade (`antlia_sce_115`: setup +0.504 ns, hold +0.042 ns, 53.83 mW) and the derivative
-(r27's figures) passed their sign-offs, and the grade's and the derivative's views passed. The own checks passed on
-the repaired release 1.1, the grade and the derivative. The repaired release 1.1's sign-off had not ended at the
-landing. Two misses of r27 are repaired, and `signoff/pending` is empty:
+(r27's figures) passed their sign-offs, and the grade's and the derivative's views passed. The repaired release 1.1,
+run by hand in a second build folder, passed its sign-off (`antlia_sce_reset`, r27's figures). The own checks passed
+on the repaired release 1.1, the grade and the derivative; the repaired release 1.1's views were not written. Two misses of r27 are repaired, and `signoff/pending` is empty:
 
 * The views' model check passes on the r27 databases of all three macros (0.024 ns at most, against 0.030 ns). Each
   clock-to-output arc now holds the late side at the slow corner and the early side at the fast corner, and each
