@@ -1,0 +1,90 @@
+# antenna diodes at the SRAM pins, before global routing
+# The flow's antenna check reads an SRAM pin's gate area from the LEF view but not the macro's own metal behind the
+# pin, which takes up to 41% of the kit's ratio of 200 on Metal2. The kit's deck run on the GDS, with the macro's
+# metal and gates and with a driver or diode counted only from the metal that joins it, found Metal2 ratios of 223
+# and 228 on SRAM address inputs of routed layouts. An sg13g2_antennanp therefore stands beside every SRAM input pin,
+# just outside the macro's pin edge, so that the short Metal2 wire into the pin joins it; one diode per net is not
+# enough, since the router may join a second pin of the same net only through a higher metal. Every cell input that an
+# SRAM output drives gets a diode beside it too.
+# Clock pins get none (their nets are the clock tree's), and pins driven by a tie cell get none: each tie cell stands
+# beside its one load, joined to it on the lowest metals.
+# The pass is idempotent: a diode that exists is connected again to its pin's net, since an ECO may move an SRAM pin
+# to a new net, and only missing diodes are made. New diodes stand PLACED at their places, for the caller to legalize.
+proc ::sram_diode {block master name net x y} {
+  set diode [$block findInst $name]
+  if {$diode ne "NULL"} {
+    set iterm [$diode findITerm A]
+    if {[$iterm getNet] ne $net} {
+      $iterm connect $net
+      return reconnected
+    }
+    return kept
+  }
+  set diode [odb::dbInst_create $block $master $name]
+  if {$diode eq "NULL"} {
+    error "sram_diodes: cannot create $name"
+  }
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  return made
+}
+
+proc ::sram_diode_name {prefix inst mterm} {
+  return ${prefix}_[regsub -all {[].[/]} [$inst getName]_[$mterm getName] _]
+}
+
+# returns the counts of diodes made, connected again and kept
+proc ::sram_diodes {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set height [$master getHeight]
+  set width [$master getWidth]
+  set core [$block getCoreArea]
+  set counts [dict create made 0 reconnected 0 kept 0]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      set net [$iterm getNet]
+      if {[$mterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT"} {
+        if {[$mterm getName] in {A_CLK A_BIST_CLK}} {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          continue
+        }
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+        # outside the macro, on the side of its pin edge
+        if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
+          set y [expr {[$macro yMin] - $height}]
+        } else {
+          set y [$macro yMax]
+        }
+        dict incr counts [::sram_diode $block $master [::sram_diode_name sram_diode $inst $mterm] $net $x $y]
+      } elseif {[$mterm getIoType] eq "OUTPUT"} {
+        foreach sink [$net getITerms] {
+          set cell [$sink getInst]
+          if {$cell eq $inst || [[$sink getMTerm] getIoType] ne "INPUT" || [[$cell getMaster] isBlock] ||
+              [[$cell getMaster] getName] eq "sg13g2_antennanp"} {
+            continue
+          }
+          set box [$cell getBBox]
+          set x [expr {min([$box xMax], [$core xMax] - $width)}]
+          set y [$box yMin]
+          set name [::sram_diode_name sram_sink_diode $cell [$sink getMTerm]]
+          dict incr counts [::sram_diode $block $master $name $net $x $y]
+        }
+      }
+    }
+  }
+  return $counts
+}
