@@ -16,6 +16,7 @@ cases:
 	python3 tests/gen_cases.py
 
 include flow/flow.mk
+include eco/antenna.mk
 include eco/eco.mk
 include eco/reset.mk
 include grade115/grade.mk
@@ -38,7 +39,7 @@ ci:
 ci-parts: test eco-test sram-reset-test g115-function compact-function bist-function place early check-floorplan g115-early \
 	compact-early compact-check-floorplan
 
-FINAL := $(FLOW_WORK)/results/ihp-sg13g2/antlia_sce/base/6_final.odb
+FINAL := $(ANTENNA_RESULTS)/6_final.odb
 
 # the project's own checks on the final database
 # The clock report reads the sign-off run's extraction, which sees 0.06 ns more insertion than the flow's. The chip
@@ -70,19 +71,20 @@ views:
 	RESULTS="$(RESULTS)" SIGNOFF_RUN="$(SIGNOFF_RUN)" VIEWS="$(VIEWS)" OCV_DERATE="$(OCV_DERATE)" FUNC_SDC="$(FUNC_SDC)" \
 		scripts/views.sh
 
-# every result from a clean checkout: release 1.0, the ECO of release 1.1 on its database, the 115 MHz grade, the
+# every result from a clean checkout: release 1.0 with its antenna repair, the ECO of release 1.1 on its database, the 115 MHz grade, the
 # compact derivative, the self-test release, and the own checks and views of release 1.1's, the grade's, the
 # derivative's and the self-test release's databases; a failure is reported after all parts have run
 # The thread counts are pinned, because the flow repeats exactly only at a fixed count: release 1.0's flow at 8
 # threads and the self-test release's at 7 side by side, since the latter is the longest; once release 1.0's flow has
-# ended, the grade's and the derivative's flows at 6 each beside release 1.0's sign-off and the ECO (4). Run r24 ran
+# ended, the grade's and the derivative's flows at 6 each beside release 1.0's antenna repair (4 threads), then
+# release 1.0's sign-off beside the ECO (4), which starts from an extraction of its own. Run r24 ran
 # the derivative's flow after the grade's, which made it the last to end (4 h 34 min from the start); its machine load
 # stayed at 12 to 16 with 20 to 28 threads asked for, since a flow keeps its threads busy only in some steps. The
 # grade's, the derivative's and the self-test release's sign-offs need release 1.1's final database for [frozen], so
 # each starts once its flow and the ECO have ended (build/eco/flow.status), at 4 jobs, beside release 1.1's.
 # Release 1.1's sign-off runs beside the repair's ECO and sign-off, since the ECO starts from an extraction of
 # its own; in run r28 the sign-off of release 1.1 took about 1.5 hours at 4 jobs. Side logs:
-# build/{g115,compact,bist}/flow.log and release.log, and build/eco/release.log. Last, the self-test release's views are compared
+# build/{g115,compact,bist}/flow.log and release.log, build/antenna/release.log and build/eco/release.log. Last, the self-test release's views are compared
 # with release 1.1's for the integration notes (build/bist/reports/views_compare.txt).
 ECO_FINAL = $(ECO_RESULTS)/6_final.odb
 WAIT_FOR_ECO = while [ ! -f build/eco/flow.status ]; do sleep 30; done; test "$$(cat build/eco/flow.status)" = 0
@@ -103,7 +105,10 @@ signoff:
 	  $(WAIT_FOR_ECO) && $(MAKE) release-1-3 SIGNOFF_JOBS=4 >build/compact/release.log 2>&1; \
 	  echo $$? >build/compact/release.status ) & \
 	compact=$$!; \
-	$(MAKE) release-1-0 || status=1; \
+	$(MAKE) antenna-eco || status=1; \
+	mkdir -p build/antenna; \
+	$(MAKE) release-1-0 >build/antenna/release.log 2>&1 & \
+	base=$$!; \
 	$(MAKE) eco; echo $$? >build/eco/flow.status; \
 	test "$$(cat build/eco/flow.status)" = 0 || status=1; \
 	$(MAKE) release-1-1 SIGNOFF_JOBS=4 >build/eco/release.log 2>&1 & \
@@ -111,6 +116,7 @@ signoff:
 	$(MAKE) reset-eco SIGNOFF_JOBS=4 || status=1; \
 	$(MAKE) release-1-1-reset SIGNOFF_JOBS=4 || status=1; \
 	wait $$release || { status=1; echo "release failed: build/eco/release.log"; }; \
+	wait $$base || { status=1; echo "release failed: build/antenna/release.log"; }; \
 	wait $$bist $$grade $$compact; \
 	for part in g115 compact bist; do \
 		test "$$(cat build/$$part/flow.status)" = 0 || { status=1; echo "flow failed: build/$$part/flow.log"; }; \
@@ -122,18 +128,22 @@ signoff:
 	tail -n 40 build/g115/release.log build/compact/release.log build/bist/release.log; \
 	exit $$status
 
-release-1-0: FLOW_CORES = 8
-release-1-0: finish
+# release 1.0: the flow's layout with its antenna repair (eco/antenna.mk), run by make signoff before this target
+release-1-0:
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) --record || status=1; \
 	scripts/congestion_map.sh $(FLOW_WORK)/results/ihp-sg13g2/antlia_sce/base/5_1_grt.odb \
 		build/reports/congestion_map.png || status=1; \
+	scripts/strict_antenna.sh $(ANTENNA_RESULTS)/6_final.gds build/reports/antenna || status=1; \
 	exit $$status
 
 # Release 1.1 as released: its extraction is the start of the repair's ECO. The ECO's sub-make keeps the default
 # of 4 threads, as in runs r15 and r16.
 release-1-1:
-	signoff run $(ECO_CONFIG) --out build/signoff/eco -j $(SIGNOFF_JOBS) --record
+	status=0; \
+	signoff run $(ECO_CONFIG) --out build/signoff/eco -j $(SIGNOFF_JOBS) --record || status=1; \
+	scripts/strict_antenna.sh $(ECO_RESULTS)/6_final.gds build/eco/reports/antenna || status=1; \
+	exit $$status
 
 # release 1.1 with the SRAM reset repair, which replaces it
 release-1-1-reset:
@@ -142,6 +152,7 @@ release-1-1-reset:
 	$(MAKE) own-checks FINAL=$(RESET_RESULTS)/6_final.odb SIGNOFF_PARASITICS=build/signoff/reset/parasitics \
 		|| status=1; \
 	$(MAKE) views RESULTS=$(RESET_RESULTS) SIGNOFF_RUN=build/signoff/reset VIEWS=build/views || status=1; \
+	scripts/strict_antenna.sh $(RESET_RESULTS)/6_final.gds build/reset/reports/antenna || status=1; \
 	exit $$status
 
 # The grade's slow-corner timing models carry the sign-off's 5% derate.
@@ -153,6 +164,7 @@ release-1-2:
 	$(MAKE) views RESULTS=$(G115_RESULTS) SIGNOFF_RUN=build/signoff/g115 VIEWS=build/views_115 OCV_DERATE=0.05 \
 		FUNC_SDC=constraints/func_115.sdc || status=1; \
 	scripts/congestion_map.sh $(G115_RESULTS)/5_1_grt.odb build/g115/reports/congestion_map.png || status=1; \
+	scripts/strict_antenna.sh $(G115_RESULTS)/6_final.gds build/g115/reports/antenna || status=1; \
 	exit $$status
 
 # The self-test release is judged as the grade is, at release 1.1's means; its timing models carry the 5% derate.
@@ -182,4 +194,4 @@ release-1-3:
 	exit $$status
 
 clean:
-	rm -rf build/signoff build/flow build/eco build/reset build/g115 build/compact build/bist build/dft
+	rm -rf build/signoff build/flow build/antenna build/eco build/reset build/g115 build/compact build/bist build/dft

@@ -9,7 +9,7 @@ source $::env(GRADE_SCRIPTS)/global_route.tcl
 # (runs/r26_clock_layers.rst). The setting is kept in the database for the later stages.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 
-# antenna diodes at the SRAM pins (flow/sram_diodes.tcl)
+# antenna diodes at the SRAM pins (eco/sram_diodes.tcl)
 # One diode per SRAM input net, beside its first pin on each SRAM (runs r24 to r28), left an address input of count
 # bank 1 at a Metal2 ratio of 223 in the kit's deck with drivers and diodes counted only from the metal that joins them:
 # the router may join a second pin of a net only through a higher metal. Every input pin now has its own diode.
@@ -17,7 +17,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # or mask bit: the global route's design repair, on the global route's estimate, left 31 SRAM inputs that missed the
 # pins' slew limit after detailed routing (run r24). The placement estimate saw those 31 on the global route's
 # database, so the design repair runs on it once the diodes stand.
-source $::env(FLOW_SCRIPTS)/sram_diodes.tcl
+source [file dirname $::env(BIST_SCRIPTS)]/eco/sram_diodes.tcl
 set counts [::sram_diodes]
 global_connect
 detailed_placement

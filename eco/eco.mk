@@ -4,8 +4,10 @@ ECO_WORK = $(CURDIR)/build/eco/flow
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/antlia_sce/base
 ECO_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/eco/config.mk WORK_HOME=$(ECO_WORK) \
 	NUM_CORES=$(FLOW_CORES)
-BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/antlia_sce/base
-BASE_PARASITICS = build/signoff/full/parasitics
+# release 1.0's layout after its antenna repair (eco/antenna.mk), and its sign-off extraction, run on its own so that
+# the ECO need not wait for release 1.0's whole sign-off
+BASE_RESULTS = $(ANTENNA_RESULTS)
+BASE_PARASITICS = build/signoff/base_start/parasitics
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist
 
@@ -40,6 +42,7 @@ eco-patch: eco-synth
 
 # the ECO on the routed 1.0 database, from the patch to the GDS
 eco: eco-patch
+	signoff run $(CONFIG) --only parasitics --out build/signoff/base_start -j $(SIGNOFF_JOBS)
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs/ihp-sg13g2/antlia_sce/base $(ECO_WORK)/reports/ihp-sg13g2/antlia_sce/base
 	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc

@@ -118,8 +118,8 @@ proc ::place_changed {block masters} {
   check_placement
 }
 # the antenna diodes at the SRAM pins follow pins that the patch moved to new nets, and new cells that SRAM outputs
-# drive get theirs (flow/sram_diodes.tcl)
-source $::env(FLOW_SCRIPTS)/sram_diodes.tcl
+# drive get theirs (eco/sram_diodes.tcl)
+source [file join [file dirname [info script]] sram_diodes.tcl]
 set diode_counts [::sram_diodes]
 puts "eco: antenna diodes at the SRAM pins: [dict get $diode_counts made] made,\
   [dict get $diode_counts reconnected] connected again, [dict get $diode_counts kept] kept"
@@ -146,7 +146,7 @@ proc ::unroute_changed {block before} {
 # The routed database keeps no guides. The global router takes the routed nets from their wires and routes the
 # patched ones.
 source $::env(FASTROUTE_TCL)
-source $::env(FLOW_SCRIPTS)/route_adjustment.tcl
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 set rerouted [::unroute_changed $block $before]
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 

@@ -1,5 +1,5 @@
 # sourced by the gate-level simulations once root and simulation are set
-results=$root/build/flow/results/ihp-sg13g2/antlia_sce/base
+results=$root/build/antenna/flow/results/ihp-sg13g2/antlia_sce/base
 liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 

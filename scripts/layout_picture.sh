@@ -2,7 +2,7 @@
 # usage: scripts/layout_picture.sh [RESULTS] [PICTURE]
 set -euo pipefail
 
-results=${1:-build/flow/results/ihp-sg13g2/antlia_sce/base}
+results=${1:-build/antenna/flow/results/ihp-sg13g2/antlia_sce/base}
 export PICTURE_DB=$results/6_final.odb
 export PICTURE_PNG=${2:-doc/antlia_sce_layout.png}
 export PICTURE_SHAPES=$(mktemp --suffix=.txt)

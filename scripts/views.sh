@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-results=${RESULTS:-build/flow/results/ihp-sg13g2/antlia_sce/base}
+results=${RESULTS:-build/antenna/flow/results/ihp-sg13g2/antlia_sce/base}
 signoff=${SIGNOFF_RUN:-build/signoff/full}
 views=${VIEWS:-build/views}
 log=$views/log

@@ -10,9 +10,33 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [vars]
-results = "build/flow/results/ihp-sg13g2/antlia_sce/base"
+results = "build/antenna/flow/results/ihp-sg13g2/antlia_sce/base"
 
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
+
+# release 1.0's antenna repair on the flow's routed layout (eco/antenna.mk)
+[frozen]
+start = "build/flow/results/ihp-sg13g2/antlia_sce/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the antenna repair adds diodes to the flow's routed layout and moves no cell"
+
+# size of the change: 1,230 diodes at the SRAM pins (846 input pins and 384 cell inputs that SRAM outputs drive, on
+# the flow's floorplan database), with buffers of the slew repair and diodes of the flow's antenna rounds
+[[goal]]
+figure = "cells_added"
+max = 1300
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1400

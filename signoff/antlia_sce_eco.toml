@@ -13,7 +13,7 @@ sdc = ["constraints/shift.sdc"]
 # -D design=eco/frozen_rtl.json runs the patched bench on the frozen RTL
 design = "eco/design.json"
 results = "build/eco/flow/results/ihp-sg13g2/antlia_sce/base"
-start = "build/flow/results/ihp-sg13g2/antlia_sce/base"
+start = "build/antenna/flow/results/ihp-sg13g2/antlia_sce/base"
 
 [files]
 synth = "$results/1_2_yosys.v"
