@@ -1,4 +1,4 @@
-# before global routing: the grade's input buffers and pin diodes, then a diode beside every SRAM data input
+# before global routing: the grade's input buffers and pin diodes, then the antenna diodes at the SRAM pins
 source $::env(GRADE_SCRIPTS)/global_route.tcl
 
 # clock nets above Metal2
@@ -10,13 +10,10 @@ source $::env(GRADE_SCRIPTS)/global_route.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 
 # antenna diodes at the SRAM pins (eco/sram_diodes.tcl)
-# One diode per SRAM input net, beside its first pin on each SRAM (runs r24 to r28), left an address input of count
-# bank 1 at a Metal2 ratio of 223 in the kit's deck with drivers and diodes counted only from the metal that joins them:
-# the router may join a second pin of a net only through a higher metal. Every input pin now has its own diode.
 # The diodes add load and wire after the tree stage's repair to leaves that drive several SRAM pins with one background
-# or mask bit: the global route's design repair, on the global route's estimate, left 31 SRAM inputs that missed the
-# pins' slew limit after detailed routing (run r24). The placement estimate saw those 31 on the global route's
-# database, so the design repair runs on it once the diodes stand.
+# or mask bit, and the global route's design repair, on the global route's estimate, misses slew at SRAM inputs that
+# the placement estimate sees (31 pins after detailed routing in run r24), so the design repair runs on the placement
+# estimate once the diodes stand.
 source [file dirname $::env(BIST_SCRIPTS)]/eco/sram_diodes.tcl
 set counts [::sram_diodes]
 global_connect

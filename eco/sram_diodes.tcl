@@ -1,13 +1,12 @@
-# antenna diodes at the SRAM pins, before global routing
-# The flow's antenna check reads an SRAM pin's gate area from the LEF view but not the macro's own metal behind the
-# pin, which takes up to 41% of the kit's ratio of 200 on Metal2. The kit's deck run on the GDS, with the macro's
-# metal and gates and with a driver or diode counted only from the metal that joins it, found Metal2 ratios of 223
-# and 228 on SRAM address inputs of routed layouts. An sg13g2_antennanp therefore stands beside every SRAM input pin,
-# just outside the macro's pin edge, so that the short Metal2 wire into the pin joins it; one diode per net is not
-# enough, since the router may join a second pin of the same net only through a higher metal. Every cell input that an
-# SRAM output drives gets a diode beside it too.
-# Clock pins get none (their nets are the clock tree's), and pins driven by a tie cell get none: each tie cell stands
-# beside its one load, joined to it on the lowest metals.
+# antenna diodes at the SRAM pins
+# OpenROAD's antenna check reads an SRAM pin's gate area from the LEF view but not the macro's own metal behind the pin,
+# which takes up to 41% of the kit's ratio of 200 on Metal2. The strict antenna deck (scripts/strict_antenna.sh) sees
+# that metal and counts a driver or diode only from the metal that joins it. An sg13g2_antennanp stands beside every
+# SRAM input pin, just outside the macro's pin edge, so that the short Metal2 wire into the pin joins it: a diode at
+# one pin of a net does not protect another pin that the router joins only through a higher metal. Every cell input
+# that an SRAM output drives has a diode beside it too.
+# Clock pins get none (their nets are the clock tree's), and pins driven by a tie cell get none: the flow's tie repair
+# gives each load a tie cell of its own beside it.
 # The pass is idempotent: a diode that exists is connected again to its pin's net, since an ECO may move an SRAM pin
 # to a new net, and only missing diodes are made. New diodes stand PLACED at their places, for the caller to legalize.
 proc ::sram_diode {block master name net x y} {
