@@ -13,8 +13,13 @@ proc ::sram_diode {block master name net x y} {
   set diode [$block findInst $name]
   if {$diode ne "NULL"} {
     set iterm [$diode findITerm A]
-    if {[$iterm getNet] ne $net} {
+    set old [$iterm getNet]
+    if {$old ne $net} {
       $iterm connect $net
+      # a net that only the diode held is removed
+      if {$old ne "NULL" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+        odb::dbNet_destroy $old
+      }
       return reconnected
     }
     return kept
