@@ -15,7 +15,8 @@ ANTENNA_PARASITICS = build/signoff/antenna_start/parasitics
 
 .PHONY: antenna-eco
 
-antenna-eco: finish
+# It reads the flow's final database and does not build it: make signoff runs the flow first, at its pinned thread count.
+antenna-eco:
 	signoff run $(CONFIG) -D results=$(FLOW_RESULTS) --only parasitics --out build/signoff/antenna_start \
 		-j $(SIGNOFF_JOBS)
 	mkdir -p $(ANTENNA_RESULTS) $(ANTENNA_WORK)/logs/ihp-sg13g2/antlia_sce/base \
