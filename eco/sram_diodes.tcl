@@ -34,8 +34,9 @@ proc ::sram_diode {block master name net x y} {
   return made
 }
 
+# plain names: a '$' of a synthesized cell's name breaks the SPEF that the flow's report reads back
 proc ::sram_diode_name {prefix inst mterm} {
-  return ${prefix}_[regsub -all {[].[/]} [$inst getName]_[$mterm getName] _]
+  return ${prefix}_[regsub -all {[^A-Za-z0-9_]} [$inst getName]_[$mterm getName] _]
 }
 
 # returns the counts of diodes made, connected again and kept
