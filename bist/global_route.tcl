@@ -20,6 +20,10 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 repair_design_helper
+# a buffer of the repair may take an SRAM pin away from its diode's net, or become a load of an SRAM output
+set again [::sram_diodes]
+global_connect
 detailed_placement
 check_placement
-puts "antenna diodes at the SRAM pins: [dict get $counts made] made"
+puts "antenna diodes at the SRAM pins: [dict get $counts made] made; after the repair\
+  [dict get $again made] made, [dict get $again reconnected] connected again"

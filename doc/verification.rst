@@ -336,6 +336,21 @@ sram-reset-test``, which CI runs, requires it to fail on release 1.1's RTL witho
 ``rst_n`` low and 12 after the release) and to pass with it. ``make signoff`` runs it on the routed netlists of
 releases 1.1 to 1.4.
 
+Strict antenna deck
+-------------------
+
+OpenROAD's antenna check reads an SRAM pin's gate area from its LEF view but not the macro's own metal behind the
+pin, and the kit's antenna deck counts a driver or diode joined to a net only through a higher metal as protecting the
+lower ones. The project does not rely on the sign-off's antenna check for these nets. The own strict antenna check (``scripts/strict_antenna.sh``) runs a run-time copy of
+the kit's deck on the final GDS, with the SRAMs' own metal and gates, in which a diffusion protects a net's metal on
+a layer only when that layer or a lower one joins it. A gate over the kit's ratio of 200 stands up to 220, as the
+closing guide allows; above 220 the check fails. It also fails when the deck's text no longer takes its edits, when
+KLayout ends with an error, and when its report is missing, lists no rule or holds an item that it cannot read.
+
+In run r29 it failed on the GDS of release 1.0's flow before the antenna repair (a ratio of 226.9, on an SRAM input)
+and passed on the repaired GDS (two gates at 200.8). ``make signoff`` runs it on the GDS of every macro: releases 1.0
+to 1.2 in their release targets, and the derivative and release 1.4 in their report targets.
+
 SRAM self-test (release 1.4)
 ----------------------------
 

@@ -153,6 +153,10 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 # repair of hold, slew and load
 global_route -start_incremental
 source $::env(ECO_REPAIR_TCL)
+# a buffer of the repair may take an SRAM pin away from its diode's net, or become a load of an SRAM output
+set diode_counts [::sram_diodes]
+puts "eco: antenna diodes at the SRAM pins after the repair: [dict get $diode_counts made] made,\
+  [dict get $diode_counts reconnected] connected again"
 ::place_changed $block $masters
 set rerouted [lsort -unique [concat $rerouted [::unroute_changed $block $before]]]
 puts "eco: [llength $rerouted] nets routed again"
