@@ -202,6 +202,21 @@ because a scan lockup latch 551 um from the other registers of its clock gate ma
 now moves each lockup latch beside its launching register before the tree is built, and its database of run r28
 lies within 10 ps of release 1.1's means for ``clk`` and within 46 ps for ``cfg_clk``.
 
+Antenna diodes at the SRAM pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+OpenROAD's antenna check, which the flows and the ECOs repair against, reads an SRAM pin's gate area from the LEF
+view but not the macro's own metal behind the pin, up to 41% of the kit's ratio of 200 on Metal2. The kit's deck run
+on the GDS, with the SRAMs' metal and gates and with a driver or diode counted only from the metal that joins it, put
+an address input of membrane bank 0 over the ratio in the layouts of releases 1.0 and 1.1, and one of count bank 1 in
+release 1.4's. Release 1.0's layout is now its flow's layout with an antenna repair, a scripted ECO
+(``eco/antenna.mk``) that puts an antenna diode (sg13g2_antennanp) beside every SRAM input pin that a logic cell
+drives and beside every cell input that an SRAM output drives, legalizes them with every other cell locked, routes
+their nets again and repairs the fanout, slew and load that the diodes add. Release 1.0's flow settings stay locked,
+and release 1.1's ECOs start from the repaired database and keep each diode on its pin's net. Release 1.4's flow puts
+the same diodes in before global routing. The strict antenna check (Verification, Strict antenna deck) runs on the
+GDS of every macro in ``make signoff``.
+
 Known limits of release 1.1 are those of release 1.0 below, with these changes:
 
 * The waiting write of the last item of 1.0 is corrected.

@@ -153,10 +153,19 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 # repair of hold, slew and load
 global_route -start_incremental
 source $::env(ECO_REPAIR_TCL)
-# a buffer of the repair may take an SRAM pin away from its diode's net, or become a load of an SRAM output
-set diode_counts [::sram_diodes]
-puts "eco: antenna diodes at the SRAM pins after the repair: [dict get $diode_counts made] made,\
-  [dict get $diode_counts reconnected] connected again"
+# A buffer of the repair may take an SRAM pin away from its diode's net, or become a load of an SRAM output. A diode
+# connected again adds a load to the buffer's net, which can take it over the fanout limit, so slew, load and fanout
+# are repaired again until no diode moves, for at most four rounds.
+for {set round 1} {$round <= 4} {incr round} {
+  set diode_counts [::sram_diodes]
+  puts "eco: antenna diodes at the SRAM pins after repair round $round: [dict get $diode_counts made] made,\
+    [dict get $diode_counts reconnected] connected again"
+  if {[dict get $diode_counts made] == 0 && [dict get $diode_counts reconnected] == 0} {
+    break
+  }
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 ::place_changed $block $masters
 set rerouted [lsort -unique [concat $rerouted [::unroute_changed $block $before]]]
 puts "eco: [llength $rerouted] nets routed again"
