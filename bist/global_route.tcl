@@ -16,14 +16,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # estimate once the diodes stand.
 source [file dirname $::env(BIST_SCRIPTS)]/eco/sram_diodes.tcl
 set counts [::sram_diodes]
+set buffers [::sram_diode_fanout 8 sg13g2_buf_2]
 global_connect
 detailed_placement
 estimate_parasitics -placement
 repair_design_helper
 # a buffer of the repair may take an SRAM pin away from its diode's net, or become a load of an SRAM output
 set again [::sram_diodes]
+incr buffers [::sram_diode_fanout 8 sg13g2_buf_2]
 global_connect
 detailed_placement
 check_placement
 puts "antenna diodes at the SRAM pins: [dict get $counts made] made; after the repair\
-  [dict get $again made] made, [dict get $again reconnected] connected again"
+  [dict get $again made] made, [dict get $again reconnected] connected again; $buffers buffers for the fanout"

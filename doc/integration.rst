@@ -127,6 +127,12 @@ adds to the block's metal, so it must stay within (200 - 189) x 0.109 = 1.2 um2 
 lower metal, or the chip must put an antenna diode (sg13g2_antennanp) on its side of the net. The areas are written
 from the routed database and read back by OpenROAD. No chip-level antenna check has been run with them.
 
+Inside the block, every SRAM input pin that a logic cell drives has an antenna diode beside it on its own net, and
+every cell input that an SRAM output drives has one beside it, because the SRAM's own metal behind a pin adds up to
+41% of the kit's ratio on Metal2, which OpenROAD's antenna check does not see (release notes, Antenna diodes at the
+SRAM pins). The project's strict antenna check runs the kit's deck on the block's GDS with the SRAMs' metal and
+gates, counting a diode or driver only from the metal that joins it (Verification, Strict antenna deck).
+
 Power
 -----
 

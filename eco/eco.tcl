@@ -120,9 +120,12 @@ proc ::place_changed {block masters} {
 # the antenna diodes at the SRAM pins follow pins that the patch moved to new nets, and new cells that SRAM outputs
 # drive get theirs (eco/sram_diodes.tcl)
 source [file join [file dirname [info script]] sram_diodes.tcl]
+# The kit's fanout limit of 8 binds the nets that the diodes take over it.
 set diode_counts [::sram_diodes]
+set fanout_buffers [::sram_diode_fanout 8 sg13g2_buf_2]
 puts "eco: antenna diodes at the SRAM pins: [dict get $diode_counts made] made,\
-  [dict get $diode_counts reconnected] connected again, [dict get $diode_counts kept] kept"
+  [dict get $diode_counts reconnected] connected again, [dict get $diode_counts kept] kept;\
+  $fanout_buffers buffers for the fanout"
 ::place_changed $block $masters
 
 # nets whose pins changed or moved lose their wires
@@ -154,16 +157,16 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 global_route -start_incremental
 source $::env(ECO_REPAIR_TCL)
 # A buffer of the repair may take an SRAM pin away from its diode's net, or become a load of an SRAM output. A diode
-# connected again adds a load to the buffer's net, which can take it over the fanout limit, so slew, load and fanout
-# are repaired again until no diode moves, for at most four rounds.
+# connected again adds a load to the buffer's net, so the fanout is split again, keeping each SRAM pin with its diode,
+# until nothing changes, for at most four rounds; the design repair's own buffering does not keep them together.
 for {set round 1} {$round <= 4} {incr round} {
   set diode_counts [::sram_diodes]
-  puts "eco: antenna diodes at the SRAM pins after repair round $round: [dict get $diode_counts made] made,\
-    [dict get $diode_counts reconnected] connected again"
-  if {[dict get $diode_counts made] == 0 && [dict get $diode_counts reconnected] == 0} {
+  set fanout_buffers [::sram_diode_fanout 8 sg13g2_buf_2]
+  puts "eco: antenna diodes at the SRAM pins after the repair, round $round: [dict get $diode_counts made] made,\
+    [dict get $diode_counts reconnected] connected again, $fanout_buffers buffers for the fanout"
+  if {[dict get $diode_counts made] == 0 && [dict get $diode_counts reconnected] == 0 && $fanout_buffers == 0} {
     break
   }
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 ::place_changed $block $masters

@@ -93,3 +93,106 @@ proc ::sram_diodes {} {
   }
   return $counts
 }
+
+# Splits every net that the diodes take over the fanout limit with buffers that each drive at most the limit's count
+# of loads, an SRAM pin always with its diode and every load in order of its place along the pin edge, so that no
+# design repair has to part an SRAM pin from its diode. Returns the number of buffers made.
+proc ::sram_diode_fanout {limit buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set made 0
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[string match sram_diode_* [$inst getName]]} {
+      set net [[$inst findITerm A] getNet]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] + [llength [$net getBTerms]] <= $limit} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      error "sram_diode_fanout: [$net getName] reaches a port and is over the fanout limit"
+    }
+    # units: an SRAM pin with its diode, or a load alone
+    set units {}
+    set taken {}
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        set diode [$block findInst [::sram_diode_name sram_diode $inst [$iterm getMTerm]]]
+        if {$diode ne "NULL" && [[$diode findITerm A] getNet] eq $net} {
+          set box [$iterm getBBox]
+          lappend units [list [$box xMin] [$box yMin] [list $iterm [$diode findITerm A]]]
+          lappend taken [$diode getName]
+        }
+      }
+    }
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {[$inst getName] in $taken} {
+        continue
+      }
+      set unit_of_pin 0
+      foreach unit $units {
+        if {[lindex $unit 2 0] eq $iterm} {
+          set unit_of_pin 1
+          break
+        }
+      }
+      if {!$unit_of_pin} {
+        lassign [$inst getLocation] x y
+        lappend units [list $x $y [list $iterm]]
+      }
+    }
+    set units [lsort -integer -index 1 [lsort -integer -index 0 $units]]
+    set groups {}
+    set group {}
+    set count 0
+    foreach unit $units {
+      set size [llength [lindex $unit 2]]
+      if {$count + $size > $limit} {
+        lappend groups $group
+        set group {}
+        set count 0
+      }
+      lappend group $unit
+      incr count $size
+    }
+    lappend groups $group
+    if {[llength $groups] > $limit} {
+      error "sram_diode_fanout: [$net getName] needs [llength $groups] buffers, over the fanout limit"
+    }
+    foreach group $groups {
+      set pins {}
+      set xs 0
+      set ys 0
+      foreach unit $group {
+        set xs [expr {$xs + [lindex $unit 0]}]
+        set ys [expr {$ys + [lindex $unit 1]}]
+        foreach iterm [lindex $unit 2] {
+          lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+      }
+      set n [llength $group]
+      set index $made
+      while {[$block findInst sram_fanout_$index] ne "NULL" || [$block findNet sram_fanout_net_$index] ne "NULL"} {
+        incr index
+      }
+      insert_buffer -load_pins $pins -buffer_cell $buffer_cell -buffer_name sram_fanout_$index \
+        -net_name sram_fanout_net_$index \
+        -location [list [expr {double($xs) / $n / $dbu}] [expr {double($ys) / $n / $dbu}]]
+      incr made
+    }
+  }
+  return $made
+}

@@ -24,8 +24,8 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the antenna repair adds diodes to the flow's routed layout and moves no cell"
 
 # size of the change: 1,230 diodes at the SRAM pins (846 input pins and 384 cell inputs that SRAM outputs drive), the
-# buffers of the design repair (101 in the 59 nets that the diodes take over the kit's fanout limit of 8, or over a
-# slew or load limit, in run r29) and the diodes of the antenna rounds after routing
+# buffers that split the nets that the diodes take over the kit's fanout limit of 8 (104 on the flow's database),
+# buffers of the slew and load repair, and the diodes of the antenna rounds after routing
 [[goal]]
 figure = "cells_added"
 max = 1400
