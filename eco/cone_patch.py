@@ -659,6 +659,9 @@ def sweep(netlist, seeds):
         removed.append(cell)
         for bit in outputs:
             for load, pin in list(netlist.loads.get(bit, [])):
+                # an SRAM pin's diode stays: the ECO connects it again to its pin's new net (eco/sram_diodes.tcl)
+                if load.startswith('sram_diode_'):
+                    continue
                 removed.append(load)
                 netlist.cells.pop(load, None)
         inputs = [b for p, b in netlist.cells[cell]['pins'].items() if direction_of(view, p) == 'input']
