@@ -242,6 +242,8 @@ Release 1.0 of Antlia-SCE is the spike-count convolution engine as one flat hard
 SG13G2 at 103 MHz (9.708 ns), with six 1024x64 SRAMs. It is signed off: ``make signoff`` on a clean checkout
 gives SIGNOFF PASS against the specification's limits in both modes (``func`` and ``shift``), and every one of the
 project's own checks passes on the same database. The figures are those of the README's targets table, from run r11.
+Its layout is now the flow's layout with the antenna repair at the SRAM pins (Release 1.1, Antenna diodes at the
+SRAM pins), which ``make signoff`` signs off as ``antlia_sce``.
 
 The release holds:
 
