@@ -21,17 +21,21 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/antlia_sce/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the antenna repair adds diodes to the flow's routed layout and moves no cell"
+reason = "the antenna repair adds diodes and buffers to the flow's routed layout and moves no cell"
 
-# size of the change: 1,230 diodes at the SRAM pins (846 input pins and 384 cell inputs that SRAM outputs drive), the
-# buffers that split the nets that the diodes take over the kit's fanout limit of 8 (104 on the flow's database),
-# buffers of the slew and load repair, and the diodes of the antenna rounds after routing
+# size of the change, counted as the sign-off counts it, without diodes: 104 buffers that split the nets that the
+# 1,230 diodes at the SRAM pins take over the kit's fanout limit of 8 (the diode pass on the flow's database, before
+# routing), and buffers of the slew and load repair; the nets of the diodes and the buffers are routed again
 [[goal]]
 figure = "cells_added"
-max = 1400
+max = 120
 
 [[goal]]
 figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
 max = 0
 
 [[goal]]
