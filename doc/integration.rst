@@ -10,8 +10,8 @@ ports and registers is given in the interface document (Interface), and the func
 (Antlia-SCE specification).
 
 Every figure below names the run that produced it. The views of release 1.1 are written from the database of its
-SRAM reset repair (run r27), an ECO on release 1.1's database of run r15, which in turn keeps the ports, pins,
-outline, clock tree and placement of release 1.0. Figures of runs r11 and r15 that neither ECO can move are given as
+SRAM reset repair (run r29), an ECO on release 1.1's database, itself an ECO on release 1.0's layout with its antenna
+repair at the SRAM pins; each keeps the ports, pins, outline, clock tree and placement of release 1.0's flow. Figures of runs r11 and r15 that neither ECO can move are given as
 they were measured there. The timing and clock figures are printed again by ``make views`` for any later run, in the
 logs of the views folder.
 
@@ -60,15 +60,16 @@ the derate in them.
 
 Each views folder lists per output and mode what the other side of the arc would take away
 (``antlia_sce_slow_1p08V_125C_ocv.tsv`` for hold and ``antlia_sce_fast_1p32V_m40C_ocv.tsv`` for setup). For release
-1.1 on the database of run r27 that is up to 0.111 ns of hold at the slow corner (``scan_out[1]``, 0.067 ns on
+1.1 on the database of run r29 (as on r27's) that is up to 0.111 ns of hold at the slow corner (``scan_out[1]``, 0.067 ns on
 ``spk_valid``) and up to 0.068 ns of setup at the fast corner. The chip therefore times setup at the registers behind
 the block's outputs with the slow-corner model and hold with the fast-corner model. Where it times hold at the slow
 corner or setup at the fast corner, it subtracts the listed figure from each output's slack, and the netlist is not
 needed. The views' model check compares every port on both sides with the netlist timed on revision 0.1.4, taking
 the other side of an output from the netlist's arrival on the model's side. On the databases of run r27 the models
-of all three macros agree with it within the tolerance of 0.030 ns (0.024 ns at most, on ``reg_wdata[10]``).
+of all three macros agree with it within the tolerance of 0.030 ns (0.024 ns at most, on ``reg_wdata[10]``), and
+on release 1.1's database of run r29 within 0.024 ns.
 
-The netlists contain the 129 antenna diodes, because the extraction names their pins, and leave out the fill cells.
+The netlists contain the antenna diodes (1,360 in release 1.1's of run r29, 1,230 of them at the SRAM pins), because the extraction names their pins, and leave out the fill cells.
 OpenSTA warns at every supply connection of the netlist with supply pins, since the cell Liberty has no supply pins
 and the SRAM Liberty names them without the LEF's ``!``. The warnings are expected and change no timing.
 

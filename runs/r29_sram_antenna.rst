@@ -75,6 +75,64 @@ The SRAM reset repair's patch, generated again on release 1.1's new database, sw
 pin's diode when it sweeps a dead driver (commit adf36eb), and the patch generated again equals the
 committed one. The ECO connected the six diodes to the new enables' nets and kept the other 1,224.
 
+Sign-offs, own checks and views
+-------------------------------
+
+Each sign-off ran in the clone with its Makefile target and thread count (``make release-1-0``, ``release-1-1`` and
+``release-1-1-reset``, the last two at 4 jobs), beside each other and release 1.4's flow. Figures on revision 0.1.3 of
+the cell Liberty for release 1.0 and on revision 0.1.4 for release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Commit
+     - Verdict
+     - Setup, slow
+     - Hold, fast
+     - Power
+     - Change against its start (sign-off's count, without diodes)
+     - Strict antenna check
+   * - ``antlia_sce`` (release 1.0 with the antenna repair)
+     - bd7e679
+     - SIGNOFF PASS, 30 passed (DRC 2,115 s)
+     - +0.832 ns
+     - +0.040 ns
+     - 49.31 mW
+     - 107 cells added, 0 removed, 0 moved, 1,057 nets routed again
+     - passes, two gates at 200.8
+   * - ``antlia_sce_eco`` (release 1.1 as released)
+     - bd7e679
+     - SIGNOFF PASS, 30 passed
+     - +0.428 ns
+     - +0.064 ns
+     - 49.54 mW
+     - 94 added, 6 removed, 0 resized, 0 moved, 251 nets
+     - passes, two gates at 200.8
+   * - ``antlia_sce_reset`` (release 1.1 repaired)
+     - adf36eb
+     - SIGNOFF PASS, 30 passed (DRC 2,438 s)
+     - +0.426 ns
+     - +0.062 ns
+     - 49.48 mW
+     - 28 added, 15 removed, 0 resized, 0 moved, 93 nets
+     - passes, two gates at 200.8
+
+Release 1.0's sign-off ran with a cells-added goal of 1,400. The goal is now 120, from the diode pass's 104 buffers,
+with a cells-resized goal of 0 added; a partial run (``--only frozen,goals``) on the committed configuration passes
+the frozen check and those five goals, and cannot judge the three goals whose checks it leaves out
+(``runs/r29/antlia_sce_goals_partial.txt``).
+
+On the repaired release 1.1 the own checks passed: floorplan, clock reports at both corners (``clk`` mean 2.220 /
+0.947 ns, -6 / -3 ps from the reference; ``cfg_clk`` 1.190 / 0.502 ns), clock gating (97.9%), scan shift in 8 of 8
+chains, the four-state reset check and the SRAM reset check (no access in 1,030 cycles of reset and the 2 after it,
+at each SRAM). ``make views`` passed: the model check differs from the netlist by 0.0239 ns at most, against 0.030 ns,
+and the views' netlist holds 1,360 antenna diodes. The strict antenna check passed on all three GDS, with the same
+two gates at 200.8 as on release 1.0's.
+
+A local ``.ci/run`` on a clean clone of commit 6239fce with an empty HOME passed in 598 s, beside release 1.4's flow
+and release 1.1's sign-off.
+
 Release 1.4's flow
 ------------------
 

@@ -321,3 +321,16 @@ deck's markers, and area the standard-cell area.
      - 0 router (1.0 to 1.3; self-test release 0 after its antenna round, 48 at the longest plateau); 0 deck (1.0 to 1.3)
      - not read
      - r28_release_run.rst
+   * - r29
+     - c484bed to adf36eb (the commit of each step is in the record)
+     - antenna diodes at the SRAM pins: release 1.0's antenna repair (ECO on the locked flow's layout), release 1.1's
+       ECOs on it, SIGNOFF PASS for ``antlia_sce``, ``antlia_sce_eco`` and ``antlia_sce_reset``, strict antenna check
+       fails on the flow's layout (226.9) and passes on the three repaired ones (200.8); own checks and views passed
+       on the repaired 1.1; self-test release's flow not ended
+     - +0.832 (1.0, 0.1.3), +0.428 (1.1 as released), +0.426 (repaired 1.1); 0.1.4 for 1.1
+     - 0.00
+     - +0.040 / +0.064 / +0.062 (sign-off, fast)
+     - 0
+     - 0 router, 0 deck (1.0 and 1.1)
+     - 551,420 (repaired 1.1)
+     - r29_sram_antenna.rst

@@ -5,19 +5,19 @@ antlia_sce,bench_pass_spikes,938
 antlia_sce,bench_window_cycles,3082
 antlia_sce,bench_workload_end_ns,110166
 antlia_sce,bench_workload_start_ns,30250
-antlia_sce,cell_area_um2,542230
+antlia_sce,cell_area_um2,549901
 antlia_sce,core_area_um2,3.71232e+06
 antlia_sce,die_area_um2,3.74544e+06
 antlia_sce,excepted_endpoints,2480
 antlia_sce,exceptions,16
-antlia_sce,hold_slack_ns,0.028795
+antlia_sce,hold_slack_ns,0.040487
 antlia_sce,max_delays_ns,49.708
 antlia_sce,period_ns,9.708
-antlia_sce,power_mw,49.3031
-antlia_sce,setup_slack_ns,0.848448
+antlia_sce,power_mw,49.313
+antlia_sce,setup_slack_ns,0.831625
 antlia_sce,synth_cells,29610
 antlia_sce,timed_endpoints,18670
-antlia_sce,wire_length_um,2.39365e+06
+antlia_sce,wire_length_um,2.40757e+06
 antlia_sce_115,bench_fifo_full_cycles,0
 antlia_sce_115,bench_pass_cycles,2068
 antlia_sce_115,bench_pass_spikes,938
@@ -62,35 +62,35 @@ antlia_sce_eco,bench_pass_spikes,938
 antlia_sce_eco,bench_window_cycles,3082
 antlia_sce_eco,bench_workload_end_ns,110176
 antlia_sce_eco,bench_workload_start_ns,30260
-antlia_sce_eco,cell_area_um2,543709
+antlia_sce_eco,cell_area_um2,551300
 antlia_sce_eco,core_area_um2,3.71232e+06
 antlia_sce_eco,die_area_um2,3.74544e+06
 antlia_sce_eco,excepted_endpoints,2480
 antlia_sce_eco,exceptions,16
-antlia_sce_eco,hold_slack_ns,0.068344
+antlia_sce_eco,hold_slack_ns,0.064194
 antlia_sce_eco,max_delays_ns,49.708
 antlia_sce_eco,period_ns,9.708
-antlia_sce_eco,power_mw,49.524
-antlia_sce_eco,setup_slack_ns,0.442957
+antlia_sce_eco,power_mw,49.5417
+antlia_sce_eco,setup_slack_ns,0.427812
 antlia_sce_eco,synth_cells,29619
 antlia_sce_eco,timed_endpoints,18670
-antlia_sce_eco,wire_length_um,2.39874e+06
+antlia_sce_eco,wire_length_um,2.41265e+06
 antlia_sce_reset,bench_fifo_full_cycles,0
 antlia_sce_reset,bench_pass_cycles,2068
 antlia_sce_reset,bench_pass_spikes,938
 antlia_sce_reset,bench_window_cycles,3082
 antlia_sce_reset,bench_workload_end_ns,110176
 antlia_sce_reset,bench_workload_start_ns,30260
-antlia_sce_reset,cell_area_um2,543817
+antlia_sce_reset,cell_area_um2,551422
 antlia_sce_reset,core_area_um2,3.71232e+06
 antlia_sce_reset,die_area_um2,3.74544e+06
-antlia_sce_reset,excepted_endpoints,2500
+antlia_sce_reset,excepted_endpoints,2508
 antlia_sce_reset,exceptions,16
-antlia_sce_reset,hold_slack_ns,0.067981
+antlia_sce_reset,hold_slack_ns,0.062377
 antlia_sce_reset,max_delays_ns,49.708
 antlia_sce_reset,period_ns,9.708
-antlia_sce_reset,power_mw,49.4624
-antlia_sce_reset,setup_slack_ns,0.441237
+antlia_sce_reset,power_mw,49.4819
+antlia_sce_reset,setup_slack_ns,0.425984
 antlia_sce_reset,synth_cells,29556
-antlia_sce_reset,timed_endpoints,18674
-antlia_sce_reset,wire_length_um,2.40193e+06
+antlia_sce_reset,timed_endpoints,18678
+antlia_sce_reset,wire_length_um,2.41582e+06

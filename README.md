@@ -34,39 +34,37 @@ collar (navy) stands in the strip along its pin edge, and the BIST controller (m
 
 Releases 1.1, 1.2 and 1.3 carry the SRAM reset repair: no SRAM is enabled while the core reset is asserted, and the
 1,024 initialization writes follow its release (specification, Resets). Every timing figure of this section rests
-on the kit's cell Liberty, revision 0.1.4, unless it names revision 0.1.3, the flow platform's copy that the runs
-before r27 used. The figures of run r27 (runs/r27_reset_repair.rst) were made part by part in one working copy, not
-by one `make signoff` on a fresh clone.
+on the kit's cell Liberty, revision 0.1.4, unless it names revision 0.1.3, the flow platform's copy that release 1.0's
+sign-off and the runs before r27 used.
 
-| Macro | Layout | Commit | Setup, slow | Hold, fast | Power | Sign-off |
-|---|---|---|---|---|---|---|
-| release 1.1, 103 MHz (`antlia_sce_reset`) | ECO of the repair on release 1.1's database, r27 | 512099d | +0.441 ns | +0.068 ns | 49.46 mW | SIGNOFF PASS, r27 |
-| release 1.2, 115 MHz grade (`antlia_sce_115`) | new run with the lockup latches moved, r28 | 014a0b9 | +0.504 ns | +0.042 ns | 53.83 mW | SIGNOFF PASS, r28 |
-| release 1.3, compact derivative (`antlia_sce_compact`) | new run with an SRAM clock ECO, r27 | 8cd47a9 | +0.658 ns | +0.061 ns | 49.17 mW | SIGNOFF PASS, r27 |
+Release 1.0's layout is its locked flow's layout with the antenna repair at the SRAM pins (`eco/antenna.mk`): an
+antenna diode beside every SRAM input pin that a logic cell drives and beside every cell input that an SRAM output
+drives, with buffers that keep each SRAM pin and its diode on one net where the diodes take a net over the fanout
+limit (release notes, Antenna diodes at the SRAM pins). Release 1.1's two ECOs start from it. The figures of run r29
+(runs/r29_sram_antenna.rst) were made step by step in one fresh clone, not by one `make signoff`.
 
-Release 1.1 as released (`antlia_sce_eco`, run r15's layout, rebuilt in r27) still passes its sign-off on revision
-0.1.4, at +0.443 ns of setup, +0.068 ns of fast-corner hold and 49.52 mW, and is replaced by the repaired database.
-Release 1.0 (`antlia_sce`), the frozen start of release 1.1's ECO, times at +0.451 ns and +0.012 ns on revision 0.1.4
-(+0.848 and +0.029 ns on 0.1.3); its full sign-off on 0.1.4 was not run. Releases 1.2 and 1.3 as released in runs
-r19 and r21 were not built again, so they were not timed on revision 0.1.4. The scripts of release 1.1's first ECO
-(`eco/release_1_1.tcl`) still run in `make signoff`, because the repair is an ECO on its database.
+| Macro | Layout | Commit | Setup, slow | Hold, fast | Power | Sign-off | Strict antenna check |
+|---|---|---|---|---|---|---|---|
+| release 1.1, 103 MHz (`antlia_sce_reset`) | ECO of the repair on release 1.1's database, r29 | adf36eb | +0.426 ns | +0.062 ns | 49.48 mW | SIGNOFF PASS, r29 | passes: two gates at 200.8, none at an SRAM |
+| release 1.2, 115 MHz grade (`antlia_sce_115`) | new run with the lockup latches moved, r28 | 014a0b9 | +0.504 ns | +0.042 ns | 53.83 mW | SIGNOFF PASS, r28 | not run on this layout |
+| release 1.3, compact derivative (`antlia_sce_compact`) | new run with an SRAM clock ECO, r27 | 8cd47a9 | +0.658 ns | +0.061 ns | 49.17 mW | SIGNOFF PASS, r27 | not run on this layout |
 
-Releases 1.1 to 1.3 are not signed off: no `make signoff` on a clean checkout has passed since the repair.
+In run r29, release 1.0 with its antenna repair (`antlia_sce`) passed its sign-off at +0.832 ns of setup, +0.040 ns
+of fast-corner hold and 49.31 mW on revision 0.1.3 (the flow's layout before the repair, r28: +0.848 ns, +0.029 ns,
+49.30 mW), and release 1.1 as released on it (`antlia_sce_eco`) at +0.428 ns, +0.064 ns and 49.54 mW. The strict
+antenna check passes on both, with two gates at a ratio of 200.8 and none at an SRAM; on the flow's layout before
+the repair it fails, at 226.9 on an address input of membrane bank 0. Releases 1.2 and 1.3 keep their layouts of runs
+r28 and r27, which have no diodes at the SRAM pins; the strict antenna check now runs in their release targets and
+was not run on them in r29.
 
-Run r28 (runs/r28_release_run.rst) started `make signoff` on a fresh clone and did not complete it, because its
-top-level make was terminated by mistake after 4 hours 40 minutes. The parts already started ran on. Release 1.0,
-release 1.1 as released, the grade (`antlia_sce_115`: setup +0.504 ns, hold +0.042 ns, 53.83 mW) and the derivative
-(r27's figures) passed their sign-offs, and the grade's and the derivative's views passed. The repaired release 1.1,
-run by hand in a second build folder, passed its sign-off (`antlia_sce_reset`, r27's figures). The own checks passed
-on the repaired release 1.1, the grade and the derivative; the repaired release 1.1's views were not written. Two misses of r27 are repaired, and `signoff/pending` is empty:
+Releases 1.0 to 1.3 are not signed off: no `make signoff` on a clean checkout has passed since the repairs.
 
 * The views' model check passes on the r27 databases of all three macros (0.024 ns at most, against 0.030 ns). Each
-  clock-to-output arc now holds the late side at the slow corner and the early side at the fast corner, and each
-  views folder lists what the other side takes away (integration notes, Views). On r28's databases the grade's and
-  the derivative's views passed (0.009 and 0.020 ns at most); the repaired release 1.1's were not written.
+  clock-to-output arc holds the late side at the slow corner and the early side at the fast corner, and each views
+  folder lists what the other side takes away (integration notes, Views). On r28's databases the grade's and the
+  derivative's views passed (0.009 and 0.020 ns at most).
 * The grade's `clk` mean arrival on r28's database is 2.231 ns at the slow corner and 0.940 ns at the fast corner,
-  +5 and -10 ps from release 1.1's, against 50 ps (r27: +83 and +36 ps). A scan lockup latch 551 um from its clock
-  gate's other registers had made that branch the latest, and the grade now moves each latch beside its launching
+  +5 and -10 ps from release 1.1's, against 50 ps. The grade moves each scan lockup latch beside its launching
   register before the tree is built (release 1.2 below).
 
 ### Release 1.4, the SRAM self-test (in progress, not signed off)
@@ -111,6 +109,14 @@ the flow and the release targets are in place. It is not signed off:
   detailed routing at 48 violations in the controller's corner (x 1,300 to 1,350 um, y 800 to 850 um) at the
   landing. No sign-off, routed clock mean or views of this release yet.
 
+* Run r29 (runs/r29_sram_antenna.rst): the release's flow puts an antenna diode beside every SRAM input pin and
+  every cell input that an SRAM output drives before global routing, and splits the nets that the diodes take over the
+  fanout limit with buffers that keep each pin with its diode (2,082 diodes and 324 buffers on r29's database). A
+  first layout without the split routed clean: the flow's antenna round found 62 nets after detailed routing, whose
+  diodes it routed back to 0 violations in about 40 minutes (the same controller corner as in r28, 36 violations at
+  the longest plateau), and the antenna stage after it found none. The layout with the split was being routed at the
+  landing. No sign-off of this release yet.
+
 The figures below are r22's unless the source names r23 or r26, and rest on revision 0.1.3 of the cell Liberty.
 
 | Target | Specification | Measured | Source |
@@ -145,39 +151,46 @@ Release 1.1 has SIGNOFF PASS but is not signed off (Status). It is release 1.0 w
 change orders on the routed layout (release notes, Release 1.1): a register write that waits on a pass holds a
 window end that waits behind the pass until the written value is in its register (`eco/release_1_1.patch`, on
 release 1.0's database), and the SRAM enables are held low while the core reset is asserted (`eco/sram_reset.patch`,
-on the first ECO's database). Its configuration is `signoff/antlia_sce_reset.toml`, whose `[frozen]` table holds the
-ports, pins, outline, clock tree and placement of the first ECO's database. Releases are named by their commit:
-release 1.0 is commit 3318476, and the repaired release 1.1 is commit 512099d. The figures below come from run r27
-on revision 0.1.4 of the cell Liberty unless the source says otherwise.
+on the first ECO's database). Both start from release 1.0's layout with its antenna repair at the SRAM pins
+(`eco/antenna.mk`). Its configuration is `signoff/antlia_sce_reset.toml`, whose `[frozen]` table holds the ports,
+pins, outline, clock tree and placement of the first ECO's database. Releases are named by their commit: release 1.0
+is commit 3318476, and the repaired release 1.1 is commit 512099d. The figures below come from run r29 at commit
+adf36eb, on revision 0.1.4 of the cell Liberty, unless the source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, core clock 9.708 ns | WNS >= 0 | +0.441 ns (func), +4.797 ns (shift) | sign-off, r27 |
-| Hold at every corner | >= 0 | +0.068 ns fast, +0.140 ns typical, +0.264 ns slow | sign-off, r27 |
-| No SRAM access while `rst_n` is asserted | none | 0 in 1,030 cycles of reset and the two synchronizer cycles after it, at each SRAM (6,180 and 12 without the repair) | own SRAM reset check on the routed netlist, r27 |
+| Setup at the slow corner, core clock 9.708 ns | WNS >= 0 | +0.426 ns (func), +4.695 ns (shift) | sign-off, r29 |
+| Hold at every corner | >= 0 | +0.062 ns fast, +0.136 ns typical, +0.260 ns slow | sign-off, r29 |
+| No SRAM access while `rst_n` is asserted | none | 0 in 1,030 cycles of reset and the two synchronizer cycles after it, at each SRAM (6,180 and 12 without the repair) | own SRAM reset check on the routed netlist, r29 |
 | Placed setup, before the tree | within 5% of the period (-0.49 ns) | +1.04 ns | placement estimate on revision 0.1.3, r09 at 64bcbb4 (the placement of 1.0) |
-| Clock insertion, every flop and SRAM | <= 2.7 ns | 2.496 ns to flops, 2.015 ns to SRAMs | own clock report, r27 |
-| Clock skew, flops and SRAMs | <= 0.6 ns | 0.543 ns (0.217 ns among flops) | own clock report, r27 |
-| Mean clock arrival | stated | `clk` 2.225 / 0.949 ns, `cfg_clk` 1.190 / 0.502 ns, slow / fast (r15 on revision 0.1.3: 2.226 / 0.950 and 1.191 / 0.503 ns, the references of the other macros) | own clock report, r27 |
-| Pass cycles, fully occupied window | <= 2,299 | 2,068 on the RTL and on the routed netlist | sign-off bench and gate-level simulation, r27 |
+| Clock insertion, every flop and SRAM | <= 2.7 ns | 2.490 ns to flops, 2.007 ns to SRAMs | own clock report, r29 |
+| Clock skew, flops and SRAMs | <= 0.6 ns | 0.540 ns (0.215 ns among flops) | own clock report, r29 |
+| Mean clock arrival | stated | `clk` 2.220 / 0.947 ns, `cfg_clk` 1.190 / 0.502 ns, slow / fast (r15 on revision 0.1.3: 2.226 / 0.950 and 1.191 / 0.503 ns, the references of the other macros) | own clock report, r29 |
+| Pass cycles, fully occupied window | <= 2,299 | 2,068 on the RTL and on the routed netlist | sign-off bench and gate-level simulation, r29 |
 | Cycles with the FIFO full in the workload | 0 | 0 | the same |
 | Sustained rate, back-to-back full windows | about 3,100 cycles | 3,082 | the same |
-| Size | about 32,000 cells | 24,728 logic cells at synthesis, buffers and ties aside; 33,434 placed cells | sign-off, r27 |
+| Size | about 32,000 cells | 24,728 logic cells at synthesis, buffers and ties aside; 34,767 placed cells | sign-off, r29 |
 | Outline | about 1.5:1 at 53% | die 2,446.56 x 1,530.90 um (3,745,439 um2, goal 3,745,452), aspect 1.598 | sign-off and floorplan check, r27 |
 | South pin channel | >= 50 um | 80.32 um | floorplan check, r27 |
-| Scan | eight chains within 10% | 455 or 456 registers each, shift simulation passes in all eight | own checks, r27 |
-| Static IR drop | <= 3% per rail | 0.038% (0.458 mV) | sign-off, r27 |
-| Power at the workload's activity | reported | 49.46 mW at the typical corner, 31.23 mW of it in the SRAMs, 9.49 mW in the clock network | sign-off, r27 |
-| DRC, LVS, antennas | clean | 0 markers, 0 faults, 0 nets | sign-off, r27 |
+| Scan | eight chains within 10% | 455 or 456 registers each, shift simulation passes in all eight | own checks, r29 |
+| Static IR drop | <= 3% per rail | 0.039% (0.470 mV) | sign-off, r29 |
+| Power at the workload's activity | reported | 49.48 mW at the typical corner, 31.23 mW of it in the SRAMs, 9.51 mW in the clock network | sign-off, r29 |
+| DRC, LVS, antennas | clean | 0 markers, 0 faults, 0 nets | sign-off, r29 |
+| Strict antenna check, with the SRAMs' own metal | ratio <= 220 | two gates at 200.8, none at an SRAM (release 1.0's flow layout before the antenna repair: 226.9 at an SRAM address input) | `scripts/strict_antenna.sh`, r29 |
 
-The ECOs' own targets, set in their configurations from the size of each patch before its run:
+The ECOs' own targets, set in their configurations, counted as the sign-off counts them (without diodes). The
+first ECO's and the repair's were set from the size of each patch before its run; the antenna repair's cells-added
+goal was set after run r29 from the diode pass's 104 buffers on the flow's database. The r29 sign-off ran with a
+goal of 1,400; a partial run of the frozen check and the goals on the committed configuration passes the frozen check
+and the five goals of the change, and cannot judge the three goals whose checks it leaves out
+(runs/r29/antlia_sce_goals_partial.txt):
 
-| ECO figure | First ECO: goal | Measured, r27 as in r15 | SRAM reset repair: goal | Measured, r27 |
-|---|---|---|---|---|
-| cells added | <= 110 (10 of the patch, delay cells, buffers) | 100 | <= 45 (13 of the patch, buffers, diodes) | 26 |
-| cells removed | <= 6 | 6 | <= 15 | 15 |
-| cells resized or moved | 0 | 0, 0 | 0 | 0, 0 |
-| nets routed again | <= 300 | 276 | <= 120 | 90 |
+| ECO figure | Antenna repair of 1.0: goal | Measured, r29 | First ECO: goal | Measured, r29 | SRAM reset repair: goal | Measured, r29 |
+|---|---|---|---|---|---|---|
+| cells added | <= 120 (fanout and repair buffers) | 107 | <= 110 (10 of the patch, delay cells, buffers) | 94 | <= 45 (13 of the patch, buffers, diodes) | 28 |
+| cells removed | 0 | 0 | <= 6 | 6 | <= 15 | 15 |
+| cells resized or moved | 0 | 0, 0 | 0 | 0, 0 | 0 | 0, 0 |
+| nets routed again | <= 1,400 | 1,057 | <= 300 | 251 | <= 120 | 93 |
 
 ### Release 1.3, the compact derivative at 103 MHz
 
