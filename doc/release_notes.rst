@@ -214,7 +214,7 @@ release 1.4's. Release 1.0's layout is now its flow's layout with an antenna rep
 drives and beside every cell input that an SRAM output drives, legalizes them with every other cell locked, routes
 their nets again and repairs the fanout, slew and load that the diodes add. Release 1.0's flow settings stay locked,
 and release 1.1's ECOs start from the repaired database and keep each diode on its pin's net. Release 1.4's flow puts
-the same diodes in before global routing. The strict antenna check (Verification, Strict antenna deck) runs on the
+the same diodes in before global routing; its layout of run r29 does not pass the strict check yet. The strict antenna check (Verification, Strict antenna deck) runs on the
 GDS of every macro in ``make signoff``.
 
 Known limits of release 1.1 are those of release 1.0 below, with these changes:

@@ -136,8 +136,21 @@ and release 1.1's sign-off.
 Release 1.4's flow
 ------------------
 
-Release 1.4's flow (``bist/global_route.tcl`` of commit f8e7449, without the fanout split) made 2,082 SRAM diodes
-before global routing; the design repair on the placement estimate put 376 buffers in 175 nets, and the second diode
-pass connected 210 diodes again. It was started at 11:01, stopped at 12:10 for the diode names and started again (from
-synthesis, since ``flow/config.mk`` was newer than its results), and stopped at 12:44 and started again from global
-routing for the second diode pass.
+Release 1.4's first layout of this run (``bist/global_route.tcl`` of commit f8e7449: a diode at every SRAM input pin
+and cell input behind an SRAM output, the design repair on the placement estimate, a second diode pass, no fanout
+split) made 2,082 SRAM diodes before global routing; the design repair put 376 buffers in 175 nets, and the second
+pass connected 210 diodes again. Detailed routing reached 0 violations; the flow's antenna round then found 62 nets,
+and its detailed routing went from 2,151 violations to 0 in about 40 minutes, with 36 at its longest plateau, all in
+the controller's corner (x 1,300 to 1,350 um, y 800 to 850 um) as in r28. The antenna stage after routing found
+nothing to repair.
+
+Before its final stages the flow's ``finish`` target, seeing ``bist/global_route.tcl`` newer than its global route
+(commit bd7e679 had been pulled), started global routing again with the fanout split: 2,082 diodes, 324 buffers for
+the fanout, 9 diodes connected again after the design repair. That layout was in detailed routing at the landing and
+was stopped; it has no result.
+
+The first layout's routed database (``5_route.odb``) was taken through the flow's report and GDS steps in a folder of
+its own. The strict antenna check fails on it (``runs/r29/strict_antenna_release_1_4_first.txt``): two gate
+polygons at 222.4 inside count bank 1, 46 um from its nearest pin, ``A_ADDR[6]``, whose diode is on the pin's net
+but stands 10 um west and 11.5 um north of the pin (the collar strip begins 10 um from the macro's edge). Which metal
+joins that pin to its diode was not read. Release 1.4's layout does not pass the check yet.

@@ -114,8 +114,9 @@ the flow and the release targets are in place. It is not signed off:
   fanout limit with buffers that keep each pin with its diode (2,082 diodes and 324 buffers on r29's database). A
   first layout without the split routed clean: the flow's antenna round found 62 nets after detailed routing, whose
   diodes it routed back to 0 violations in about 40 minutes (the same controller corner as in r28, 36 violations at
-  the longest plateau), and the antenna stage after it found none. The layout with the split was being routed at the
-  landing. No sign-off of this release yet.
+  the longest plateau), and the antenna stage after it found none. The strict antenna check fails on that layout,
+  at 222.4 inside count bank 1 near `A_ADDR[6]`, whose diode stands 10 um west and 11.5 um north of the pin. The
+  layout with the split was being routed at the landing and was stopped. No sign-off of this release yet.
 
 The figures below are r22's unless the source names r23 or r26, and rest on revision 0.1.3 of the cell Liberty.
 
@@ -133,13 +134,13 @@ The figures below are r22's unless the source names r23 or r26, and rest on revi
 | Clock insertion and skew, `A_BIST_CLK` included | <= 2.7 ns, <= 0.6 ns | 2.549 ns, 0.542 ns; `A_BIST_CLK` within 0.090 ns of `A_CLK` at every SRAM | the same |
 | Ten least hold endpoints | named with cause | all SRAM inputs, 0.038 to 0.075 ns fast: count banks' A_BM, membrane A_DIN, and A_BIST_ADDR of three collars | `compact/hold_report.tcl`, r22 |
 | Size | <= 64,000 cells | 27,408 logic cells at synthesis with the corrected controller (release 1.1: 24,882) | synthesis count, r23 |
-| Strict antenna deck | ratio <= 220 | passes with a diode at every SRAM input: four gate polygons at 202.2 and 200.7 (r22: fails, 254.3 and 239.8 on count bank 0's inputs); not run with r25's one diode a net | `scripts/strict_antenna.sh` on r24's GDS at 7de13e8 (`runs/r24/strict_antenna.txt`) |
+| Strict antenna deck | ratio <= 220 | r29, a diode at every SRAM pin: fails, 222.4 inside count bank 1 (miss); r24, a diode at every SRAM input: four gate polygons at 202.2 and 200.7; r22: fails, 254.3 and 239.8 on count bank 0's inputs | `scripts/strict_antenna.sh` on r29's first layout at f8e7449 (`runs/r29/strict_antenna_release_1_4_first.txt`) and r24's GDS at 7de13e8 |
 | Power at the workload | <= 50.3 mW | 50.625 mW (miss): clock buffers 9.99 mW against 9.10 in release 1.0's tree of r22, collars and controller 0.17 mW, SRAMs 31.29 mW | sign-off, r22 |
 | Scan | eight chains within 10% | 550 or 551 registers each, shift simulation passes in all eight | own checks, r22 |
 
 Open: the routed slow-corner `clk` mean (r22 +0.077 ns by the own check, r24 +0.067 ns on the trim's reading, limit
 0.05; two attempts have missed it); a layout and sign-off of the controller with commit ed334d3's counter (setup and the
-power goal are judged there); a layout with r25's diodes and the strict antenna deck on it;
+power goal are judged there); a layout that passes the strict antenna check with the diodes at the SRAM pins;
 the release run with `make signoff`; the views and the release notes' final figures. The review findings of release
 1.3: (a) is traced (runs/r22_bist_trial.rst), and on r27's derivative the timing report reads +0.669 ns of setup
 with and without the sign-off's case analysis, against the sign-off's +0.658 ns; (b) is in the release targets; (c) ran on release 1.0's and r22's GDS, and the release targets
@@ -279,8 +280,8 @@ Open items and known limits:
   derate as the grade's do, and its mean clock arrivals are its own, not release 1.1's (integration notes, The
   compact derivative).
 * The derivative's west pins stand 253.26 um lower than release 1.1's; it is not a drop-in for the 103 MHz macro.
-* The strict antenna deck of the closing guide was not run on the derivative's GDS; the sign-off's antenna check
-  passed.
+* The strict antenna check has not been run on the grade's and the derivative's layouts of runs r28 and r27, which
+  have no diodes at the SRAM pins; `make signoff` runs it on them.
 * Releases 1.0 to 1.3 have no SRAM built-in self-test and no at-speed test; their SRAMs' test pins are tied.
   Release 1.4 adds the self-test and is not signed off yet (above).
 * The release notes list the remaining known limits.
@@ -315,10 +316,11 @@ clean clone with an empty HOME, at low priority beside release run r26. Other ta
 | `make test` | model self-test, lock, design, bench, coverage and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `place_repair_timing`, `cts`, `route`, `finish` | the flow stages, into `build/flow` |
-| `make signoff` | the 1.0 flow and release 1.4's flow side by side, then the grade's and the derivative's flows, sign-off of 1.0, the ECO and its sign-off, the SRAM reset repair's ECO and its sign-off, the grade's, the derivative's and release 1.4's sign-offs, and the project's own checks and hand-off views of the repaired release 1.1's, the grade's, the derivative's and release 1.4's databases |
+| `make signoff` | the 1.0 flow and release 1.4's flow side by side, then the grade's and the derivative's flows, release 1.0's antenna repair, sign-off of 1.0, the ECO and its sign-off, the SRAM reset repair's ECO and its sign-off, the grade's, the derivative's and release 1.4's sign-offs, and the project's own checks and hand-off views of the repaired release 1.1's, the grade's, the derivative's and release 1.4's databases |
+| `make antenna-eco`, `release-1-0` | release 1.0's antenna repair, an ECO on the flow's routed database into `build/antenna/flow`, and its sign-off with the congestion map and the strict antenna check |
 | `make eco-sources` | the patched copy of the frozen sources in `build/eco/src` |
 | `make eco-test` | model self-test, lock, design, bench, coverage and mutants of the patched copy |
-| `make eco` | the ECO on the routed 1.0 database, from the patch to the GDS, into `build/eco/flow` |
+| `make eco` | the ECO on release 1.0's repaired database, from the patch to the GDS, into `build/eco/flow` |
 | `make reset-eco`, `release-1-1-reset` | the SRAM reset repair as an ECO on release 1.1's routed database into `build/reset/flow`, and its sign-off, own checks and views |
 | `make sram-reset-test` | the SRAM reset check on release 1.1's RTL without the repair, where it must fail, and with it |
 | `make own-checks` | floorplan, clock, clock-gating, scan shift, reset and SRAM reset checks on a final database (`FINAL`) |
