@@ -130,8 +130,8 @@ at each SRAM). ``make views`` passed: the model check differs from the netlist b
 and the views' netlist holds 1,360 antenna diodes. The strict antenna check passed on all three GDS, with the same
 two gates at 200.8 as on release 1.0's.
 
-A local ``.ci/run`` on a clean clone of commit 6239fce with an empty HOME passed in 598 s, beside release 1.4's flow
-and release 1.1's sign-off.
+A local ``.ci/run`` on a clean clone with an empty HOME passed in 598 s at commit 6239fce, beside release 1.4's flow
+and release 1.1's sign-off, and in 463 s at commit 78ef888 on an idle machine.
 
 Release 1.4's flow
 ------------------
