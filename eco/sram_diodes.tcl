@@ -196,3 +196,98 @@ proc ::sram_diode_fanout {limit buffer_cell} {
   }
   return $made
 }
+
+# Places every SRAM pin's diode in its pin's column, in the nearest row outside the macro where the diode's sites
+# are free of other diodes and of fixed cells, and fixes it there for the design's legalization to move other cells
+# aside. A diode in the pin's column is joined to the pin by the straight Metal2 wire out of the pin edge; a diode
+# that legalization puts beside other cells' sites may stand tens of um from its pin, joined only through Metal3.
+# The diode covers the pin's x, at most one site off its centre, in one of the nearest `depth` rows. Returns the
+# number of diodes placed and the number that found no such place (left where they stand).
+proc ::sram_diode_columns {depth} {
+  set block [ord::get_db_block]
+  set rows [$block getRows]
+  set site [[lindex $rows 0] getSite]
+  set step [$site getWidth]
+  # sites taken, per row y: fixed cells other than these diodes
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set placed 0
+  set missed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set macro [$inst getBBox]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set diode [$block findInst [::sram_diode_name sram_diode $inst [$iterm getMTerm]]]
+      if {$diode eq "NULL" || [$iterm getNet] eq "NULL" || [[$diode findITerm A] getNet] ne [$iterm getNet]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      lappend pins [list [expr {([$pin xMin] + [$pin xMax]) / 2}] $diode \
+        [expr {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]}]]
+    }
+    foreach pin [lsort -integer -index 0 $pins] {
+      lassign $pin centre diode below
+      set width [[$diode getMaster] getWidth]
+      # the rows outside the pin edge, nearest first
+      set candidates {}
+      foreach row $rows {
+        set box [$row getBBox]
+        if {[$box xMin] > $centre - $width || [$box xMax] < $centre + $width} {
+          continue
+        }
+        if {$below && [$box yMax] <= [$macro yMin]} {
+          lappend candidates [list [expr {[$macro yMin] - [$box yMax]}] $row]
+        } elseif {!$below && [$box yMin] >= [$macro yMax]} {
+          lappend candidates [list [expr {[$box yMin] - [$macro yMax]}] $row]
+        }
+      }
+      set done 0
+      foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 [expr {$depth - 1}]] {
+        set row [lindex $candidate 1]
+        set box [$row getBBox]
+        set y [$box yMin]
+        set origin [$box xMin]
+        set x0 [expr {$origin + round(double($centre - $width / 2 - $origin) / $step) * $step}]
+        foreach offset {0 -1 1} {
+          set x [expr {$x0 + $offset * $step}]
+          set free [expr {$x >= [$box xMin] && $x + $width <= [$box xMax]}]
+          if {$free && [dict exists $taken $y]} {
+            foreach span [dict get $taken $y] {
+              if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                set free 0
+                break
+              }
+            }
+          }
+          if {$free} {
+            # the orientation first: setting it moves the box about the location
+            $diode setOrient [$row getOrient]
+            $diode setLocation $x $y
+            $diode setPlacementStatus LOCKED
+            dict lappend taken $y [list $x [expr {$x + $width}]]
+            set done 1
+            break
+          }
+        }
+        if {$done} {
+          break
+        }
+      }
+      if {$done} {
+        incr placed
+      } else {
+        incr missed
+      }
+    }
+  }
+  return [list $placed $missed]
+}
