@@ -220,8 +220,8 @@ GDS of every macro in ``make signoff``.
 Known limits of release 1.1 are those of release 1.0 below, with these changes:
 
 * The waiting write of the last item of 1.0 is corrected.
-* Hold at the fast corner has 0.068 ns of slack on revision 0.1.4 of the cell Liberty, in place of 0.029 ns
-  (0.012 ns on revision 0.1.4).
+* Hold at the fast corner has 0.062 ns of slack on revision 0.1.4 of the cell Liberty (sign-off of the repaired
+  release 1.1, run r29), in place of release 1.0's 0.040 ns on revision 0.1.3.
 * Five mutants survive (9, 12, 18, 95 and 99); the ``meetings`` run catches mutant 29.
 * ``reg_ack`` rises at the fifth or sixth ``cfg_clk`` edge, depending on the phase of ``cfg_clk`` against ``clk``. A
   synchronizer that resolves late after a metastable sample is not simulated.
@@ -239,11 +239,10 @@ Release 1.0
 -----------
 
 Release 1.0 of Antlia-SCE is the spike-count convolution engine as one flat hard macro, ``antlia_sce``, on IHP
-SG13G2 at 103 MHz (9.708 ns), with six 1024x64 SRAMs. It is signed off: ``make signoff`` on a clean checkout
-gives SIGNOFF PASS against the specification's limits in both modes (``func`` and ``shift``), and every one of the
-project's own checks passes on the same database. The figures are those of the README's targets table, from run r11.
-Its layout is now the flow's layout with the antenna repair at the SRAM pins (Release 1.1, Antenna diodes at the
-SRAM pins), which ``make signoff`` signs off as ``antlia_sce``.
+SG13G2 at 103 MHz (9.708 ns), with six 1024x64 SRAMs. Its layout is the flow's layout with the antenna repair at
+the SRAM pins (Release 1.1, Antenna diodes at the SRAM pins), which ``make signoff`` signs off as ``antlia_sce``.
+Release 1.0 is not signed off: no ``make signoff`` on a clean checkout has passed on the repaired layout (README,
+Status).
 
 The release holds:
 
@@ -293,7 +292,8 @@ Known limits and listed misses
   that the specification fixes can show it.
 * One branch is not covered: the ``test_mode`` arm of the reset synchronizer, which the functional bench never
   enters.
-* Hold at the fast corner has 0.029 ns of slack, the smallest margin of the block.
+* Hold at the fast corner has 0.040 ns of slack on revision 0.1.3 of the cell Liberty, the smallest margin of the
+  block (sign-off of the repaired layout, run r29).
 * The static IR drop is measured with ideal supplies at the TopMetal1 pins. The drop in the chip's grid down to
   those pins is not included.
 * The core grid has no Metal5 straps. Metal5 carries only the SRAM grids (specification, Power grid).
@@ -302,8 +302,8 @@ Known limits and listed misses
 * The sign-off DRC reads the SRAMs as black boxes and does not check metal density.
 * The timing models carry no on-chip variation. At the ports the derated netlist has up to 0.266 ns less slack
   than the model at the slow corner (integration notes, Port timing).
-* The flow's own netlist (``6_final.v``) leaves out the 129 antenna diodes. The hand-off netlists are written from
-  the database and hold them.
+* The flow's own netlist (``6_final.v``) leaves out the 1,354 antenna diodes of the repaired layout, 1,230 of them
+  at the SRAM pins (run r29). The hand-off netlists are written from the database and hold them.
 * A pass of an empty window clears only the bitmap, so its clear can end before the pass-busy flag falls. A
   CONTROL write that waits for that pass with the run enable clear is then performed in the same cycle in which a
   waiting window end can start the next pass with the old run enable. The interface's wording ("performed when
