@@ -26,9 +26,10 @@ set again [::sram_diodes]
 incr buffers [::sram_diode_fanout 8 sg13g2_buf_2]
 global_connect
 detailed_placement
-# each SRAM pin's diode fixed in its pin's column, other cells moved aside
-lassign [::sram_diode_columns 4] columns missed
+# each SRAM pin's diode fixed in its pin's column, other cells but the clock tree's moved aside
+lassign [::sram_diode_columns 8] columns missed
 detailed_placement
+::sram_diode_columns_release
 check_placement
 puts "antenna diodes at the SRAM pins: [dict get $counts made] made; after the repair\
   [dict get $again made] made, [dict get $again reconnected] connected again; $buffers buffers for the fanout;\

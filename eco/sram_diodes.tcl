@@ -201,14 +201,30 @@ proc ::sram_diode_fanout {limit buffer_cell} {
 # are free of other diodes and of fixed cells, and fixes it there for the design's legalization to move other cells
 # aside. A diode in the pin's column is joined to the pin by the straight Metal2 wire out of the pin edge; a diode
 # that legalization puts beside other cells' sites may stand tens of um from its pin, joined only through Metal3.
-# The diode covers the pin's x, at most one site off its centre, in one of the nearest `depth` rows. Returns the
-# number of diodes placed and the number that found no such place (left where they stand).
+# The diode covers the pin's x, at most one site off its centre, in one of the nearest `depth` rows. The clock tree
+# stands: every cell that drives a clock net is locked where the tree stage put it, and its sites are taken, until
+# ::sram_diode_columns_release after the legalization. Returns the number of diodes placed and the number that found
+# no such place (left where they stand).
 proc ::sram_diode_columns {depth} {
   set block [ord::get_db_block]
   set rows [$block getRows]
   set site [[lindex $rows 0] getSite]
   set step [$site getWidth]
-  # sites taken, per row y: fixed cells other than these diodes
+  set ::sram_diode_locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        $inst setPlacementStatus LOCKED
+        lappend ::sram_diode_locked $inst
+        break
+      }
+    }
+  }
+  # sites taken, per row y: fixed cells other than these diodes, the clock tree's cells among them
   set taken [dict create]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
@@ -290,4 +306,14 @@ proc ::sram_diode_columns {depth} {
     }
   }
   return [list $placed $missed]
+}
+
+# the clock tree's cells, locked by ::sram_diode_columns, placed again; returns their count
+proc ::sram_diode_columns_release {} {
+  foreach inst $::sram_diode_locked {
+    $inst setPlacementStatus PLACED
+  }
+  set count [llength $::sram_diode_locked]
+  set ::sram_diode_locked {}
+  return $count
 }
