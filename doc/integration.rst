@@ -501,11 +501,21 @@ supply straps and mean clock arrivals are those of release 1.1, so a chip built 
 swapping the views. The self-test is started and read through the register port, so the chip needs no new wire.
 ``make signoff`` writes its views into ``build/views_bist``.
 
-What differs from release 1.1's views is not stated yet: no routed layout of this release with its final settings
-has been signed off (runs r22 to r24), and ``scripts/views_compare.py`` compares the two views folders once the
-release run has written both. ``make views`` passed on run r22's trial database (``build/views_bist_r22``), whose
-abstract has release 1.1's outline and 135 pins and a largest antenna ratio of 28 on a pin (``reg_wdata[4]``,
-Metal2); those views are not for hand-off, since r22 failed its sign-off.
+What differs from release 1.1's views, by ``scripts/views_compare.py`` on the views of run r30 (commit 1b29bbc,
+``runs/r30/views_compare.txt``):
+
+* The outline (2,446.56 x 1,530.90 um) and all 135 pins are the same, with the same layers, rectangles, directions
+  and uses, and every pin has the same kinds of timing arcs in both Liberty models.
+* The largest antenna ratio of the block's metal to gate on a pin is 28 (``reg_wdata[20]``) against release 1.1's
+  189 (``evt_y[6]``).
+* The clock-tree path attributes of the models differ: at the slow corner ``clk`` 1.617 to 2.485 ns against 1.791
+  to 2.324 ns, ``cfg_clk`` 1.059 to 1.383 ns against 0.930 to 1.101 ns.
+* The SDC files' port budgets, which hold the clocks' arrivals, differ by up to 0.05 ns (for example the register
+  port's maximum input delay of 17.318 against 17.266 ns at the slow corner).
+
+The release is not signed off yet: in run r30 its own clock report missed the ``cfg_clk`` mean at the slow corner
+(+0.054 ns against release 1.1's, limit 0.05) and the skew from the first SRAM to the latest flop (0.662 ns, limit
+0.6), so a chip that balances its tree to release 1.1's arrivals sees ``cfg_clk`` 54 ps later at the slow corner.
 
 Production test
 ~~~~~~~~~~~~~~~

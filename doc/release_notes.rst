@@ -39,10 +39,13 @@ Flow changes, on the grade's flow at release 1.1's period:
   balance step's smallest delay cell is an ``sg13g2_buf_2`` in place of an ``sg13g2_buf_8``, through a copy of the
   locked balance script that differs in that line only (run r23: r22's tree came 0.08 ns late at its latest
   register, and its 328 single-pin ``sg13g2_buf_8`` delay cells took 1.8 mW).
-* Before global routing an ``sg13g2_antennanp`` stands beside the first pin of each SRAM input net on each SRAM,
-  about 700 in all, as the closing guide gives for a hardened block's inputs, and a design repair on the placement
-  estimate follows them (run r23: the strict antenna deck marked two of count bank 0's address nets in r22's GDS at
-  254.3 and 239.8; run r25: a diode at every pin, 1,698, left 31 SRAM inputs over their slew limit after routing).
+* Before global routing an ``sg13g2_antennanp`` stands beside every SRAM input pin that a logic cell drives and
+  beside every cell input that an SRAM output drives (2,082 in run r30), with the fanout split and the design repair
+  of release 1.0's antenna repair (Release 1.1, Antenna diodes at the SRAM pins). Each SRAM pin's diode is then fixed
+  in its pin's column, in the nearest row outside the pin edge with free sites, so that the straight Metal2 wire out
+  of the pin joins it; the clock tree's cells stay where the tree stage put them (run r30: in r29's layouts 1,298 of
+  1,698 SRAM pin diodes stood off their pin's column, and the one joined only through Metal3 failed the strict
+  antenna check at 222.4).
 * Clock nets are routed on Metal3 to Metal5, signal nets on Metal2 to Metal5 as before (run r26: with clock nets
   mostly on Metal2 and Metal3, r24's routed ``clk`` mean came 0.13 ns later than the tree stage's Metal4 estimate).
 
@@ -214,7 +217,8 @@ release 1.4's. Release 1.0's layout is now its flow's layout with an antenna rep
 drives and beside every cell input that an SRAM output drives, legalizes them with every other cell locked, routes
 their nets again and repairs the fanout, slew and load that the diodes add. Release 1.0's flow settings stay locked,
 and release 1.1's ECOs start from the repaired database and keep each diode on its pin's net. Release 1.4's flow puts
-the same diodes in before global routing; its layout of run r29 does not pass the strict check yet. The strict antenna check (Verification, Strict antenna deck) runs on the
+the same diodes in before global routing and fixes each SRAM pin's diode in its pin's column; its layout of run r30
+passes the strict check. The strict antenna check (Verification, Strict antenna deck) runs on the
 GDS of every macro in ``make signoff``.
 
 Known limits of release 1.1 are those of release 1.0 below, with these changes:
@@ -241,8 +245,9 @@ Release 1.0
 Release 1.0 of Antlia-SCE is the spike-count convolution engine as one flat hard macro, ``antlia_sce``, on IHP
 SG13G2 at 103 MHz (9.708 ns), with six 1024x64 SRAMs. Its layout is the flow's layout with the antenna repair at
 the SRAM pins (Release 1.1, Antenna diodes at the SRAM pins), which ``make signoff`` signs off as ``antlia_sce``.
-Release 1.0 is not signed off: no ``make signoff`` on a clean checkout has passed on the repaired layout (README,
-Status).
+Release 1.0 is signed off by run r30: in ``make signoff`` on a clean checkout of commit 1b29bbc the repaired layout
+gave SIGNOFF PASS against the specification's limits in both modes (``func`` and ``shift``) and passed the strict
+antenna check, and the project's own checks, run on the same database after the make, passed (README, Status).
 
 The release holds:
 

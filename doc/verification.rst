@@ -349,7 +349,9 @@ KLayout ends with an error, and when its report is missing, lists no rule or hol
 
 In run r29 it failed on the GDS of release 1.0's flow before the antenna repair (a ratio of 226.9, on an SRAM input)
 and passed on the repaired GDS (two gates at 200.8). ``make signoff`` runs it on the GDS of every macro: releases 1.0
-to 1.2 in their release targets, and the derivative and release 1.4 in their report targets.
+to 1.2 in their release targets, and the derivative and release 1.4 in their report targets. In run r30 it passed on
+all six layouts, the largest ratio 200.8, none at an SRAM; release 1.4's layouts of run r29, with the SRAM pin diodes
+not yet in their pins' columns, fail it at 222.4.
 
 SRAM self-test (release 1.4)
 ----------------------------

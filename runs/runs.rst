@@ -334,3 +334,16 @@ deck's markers, and area the standard-cell area.
      - 0 router, 0 deck (1.0 and 1.1)
      - 551,420 (repaired 1.1)
      - r29_sram_antenna.rst
+   * - r30
+     - 1b29bbc
+     - release run on a fresh clone (``make signoff``, 2 hours 32 minutes, ended with an error from release 1.4's own
+       clock report): SIGNOFF PASS for all six configurations, own checks and views passed on releases 1.0 to 1.3,
+       strict antenna check passes on all six layouts; release 1.4 misses the ``cfg_clk`` mean (+0.054 ns) and the
+       SRAM-to-flop skew (0.662 ns) at the slow corner
+     - +0.065 (1.4), +0.832 (1.0, 0.1.3), +0.426 (repaired 1.1), +0.504 (grade), +0.655 (derivative); 0.1.4
+     - 0.00
+     - +0.054 (1.4), +0.040 / +0.062 / +0.042 / +0.052 (sign-off, fast)
+     - 0
+     - 0 router, 0 deck (all six)
+     - 636,236 (1.4)
+     - r30_release_run.rst

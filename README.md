@@ -40,115 +40,77 @@ sign-off and the runs before r27 used.
 Release 1.0's layout is its locked flow's layout with the antenna repair at the SRAM pins (`eco/antenna.mk`): an
 antenna diode beside every SRAM input pin that a logic cell drives and beside every cell input that an SRAM output
 drives, with buffers that keep each SRAM pin and its diode on one net where the diodes take a net over the fanout
-limit (release notes, Antenna diodes at the SRAM pins). Release 1.1's two ECOs start from it. The figures of run r29
-(runs/r29_sram_antenna.rst) were made step by step in one fresh clone, not by one `make signoff`.
+limit (release notes, Antenna diodes at the SRAM pins). Release 1.1's two ECOs start from it. Release 1.4's flow
+puts the same diodes in before global routing and fixes each SRAM pin's diode in its pin's column.
+
+Run r30, `make signoff` on a fresh clone of commit 1b29bbc (runs/r30_release_run.rst), took 2 hours 32 minutes and
+gave SIGNOFF PASS for all six configurations, and the strict antenna check passed on all six layouts. Every own
+check and `make views` passed on releases 1.1 to 1.3 inside the run. Release 1.0's release target runs no own checks;
+`make own-checks SRAM_RESET_CHECK=` on its database in the same build folder, run by hand after the make, passed
+(floorplan, clock report at both corners, scan shift, four-state reset; runs/r30/own_checks_release_1_0.txt).
+Releases 1.0 to 1.3 are signed off by that run. The make ended with an error, because release 1.4's own clock report
+missed two items at the slow corner (release 1.4 below).
 
 | Macro | Layout | Commit | Setup, slow | Hold, fast | Power | Sign-off | Strict antenna check |
 |---|---|---|---|---|---|---|---|
-| release 1.1, 103 MHz (`antlia_sce_reset`) | ECO of the repair on release 1.1's database, r29 | adf36eb | +0.426 ns | +0.062 ns | 49.48 mW | SIGNOFF PASS, r29 | passes: two gates at 200.8, none at an SRAM |
-| release 1.2, 115 MHz grade (`antlia_sce_115`) | new run with the lockup latches moved, r28 | 014a0b9 | +0.504 ns | +0.042 ns | 53.83 mW | SIGNOFF PASS, r28 | not run on this layout |
-| release 1.3, compact derivative (`antlia_sce_compact`) | new run with an SRAM clock ECO, r27 | 8cd47a9 | +0.658 ns | +0.061 ns | 49.17 mW | SIGNOFF PASS, r27 | not run on this layout |
+| release 1.0, 103 MHz (`antlia_sce`) | flow's layout with the antenna repair | 1b29bbc | +0.832 ns (revision 0.1.3) | +0.040 ns (0.1.3) | 49.31 mW (0.1.3) | SIGNOFF PASS, r30 | passes: two gates at 200.8, none at an SRAM |
+| release 1.1 as released (`antlia_sce_eco`) | ECO on release 1.0's layout | 1b29bbc | +0.428 ns | +0.064 ns | 49.54 mW | SIGNOFF PASS, r30 | passes: two gates at 200.8 |
+| release 1.1, 103 MHz (`antlia_sce_reset`) | ECO of the reset repair on release 1.1's database | 1b29bbc | +0.426 ns | +0.062 ns | 49.48 mW | SIGNOFF PASS, r30 | passes: two gates at 200.8 |
+| release 1.2, 115 MHz grade (`antlia_sce_115`) | new run from synthesis | 1b29bbc | +0.504 ns | +0.042 ns | 53.83 mW | SIGNOFF PASS, r30 | passes: no gate over 200 |
+| release 1.3, compact derivative (`antlia_sce_compact`) | new run from synthesis | 1b29bbc | +0.655 ns | +0.052 ns | 49.20 mW | SIGNOFF PASS, r30 | passes: two gates at 200.0 |
+| release 1.4, SRAM self-test (`antlia_sce_bist`) | new run from synthesis | 1b29bbc | +0.065 ns | +0.054 ns | 49.52 mW | SIGNOFF PASS, r30; own clock report: two misses | passes: four gates at 200.5 to 200.7, none at an SRAM |
 
-In run r29, release 1.0 with its antenna repair (`antlia_sce`) passed its sign-off at +0.832 ns of setup, +0.040 ns
-of fast-corner hold and 49.31 mW on revision 0.1.3 (the flow's layout before the repair, r28: +0.848 ns, +0.029 ns,
-49.30 mW), and release 1.1 as released on it (`antlia_sce_eco`) at +0.428 ns, +0.064 ns and 49.54 mW. The strict
-antenna check passes on both, with two gates at a ratio of 200.8 and none at an SRAM; on the flow's layout before
-the repair it fails, at 226.9 on an address input of membrane bank 0. Releases 1.2 and 1.3 keep their layouts of runs
-r28 and r27, which have no diodes at the SRAM pins; the strict antenna check now runs in their release targets and
-was not run on them in r29.
+The figures of releases 1.0 to 1.2 equal those of runs r29 and r28 on the same layouts. The derivative's layout of
+r30 differs from r27's, whose figures its section below gives. `make views` passed in r30 on the databases of
+releases 1.1 (repaired), 1.2, 1.3 and 1.4.
 
-Releases 1.0 to 1.3 are not signed off: no `make signoff` on a clean checkout has passed since the repairs.
-
-* The views' model check passes on the r27 databases of all three macros (0.024 ns at most, against 0.030 ns). Each
-  clock-to-output arc holds the late side at the slow corner and the early side at the fast corner, and each views
-  folder lists what the other side takes away (integration notes, Views). On r28's databases the grade's and the
-  derivative's views passed (0.009 and 0.020 ns at most).
-* The grade's `clk` mean arrival on r28's database is 2.231 ns at the slow corner and 0.940 ns at the fast corner,
-  +5 and -10 ps from release 1.1's, against 50 ps. The grade moves each scan lockup latch beside its launching
-  register before the tree is built (release 1.2 below).
-
-### Release 1.4, the SRAM self-test (in progress, not signed off)
+### Release 1.4, the SRAM self-test (not signed off)
 
 Release 1.4 adds a memory built-in self-test of the six SRAMs to release 1.1 at 103 MHz, reached through the
 register port, as a drop-in for release 1.1 (specification, SRAM built-in self-test; interface, BIST registers). Its
-configuration is `signoff/antlia_sce_bist.toml`. The RTL, the project's fault-injecting SRAM model, the BIST bench,
-the flow and the release targets are in place. It is not signed off:
+configuration is `signoff/antlia_sce_bist.toml`. It is implemented from synthesis on the grade's flow at release
+1.1's period, with each SRAM's collar in the strip along its pin edge and the controller beside the register file.
+Its layout of run r30 (commit 1b29bbc, `make signoff` on a fresh clone) has SIGNOFF PASS and passes the strict
+antenna check, the routed BIST bench, the scan, reset and floorplan checks and `make views`, but the own clock report
+misses two items at the slow corner, so the release is not signed off:
 
-* Run r22 (RTL of commit ccf2d89, flow of 6a6c8ed) went through sign-off and missed setup on a controller path, which
-  commit 6b0a75d corrects in the RTL, the power goal and the slow-corner mean `clk` arrival.
-* Run r23 traced the late tree and its power to a later latest register and 328 `sg13g2_buf_8` delay cells, and took
-  the corrected RTL with a three-stage trunk, `sg13g2_buf_2` delay cells and a diode at every SRAM input to global
-  routing (runs/r23_bist_tree.rst).
-* Run r24, `make signoff` on a fresh clone of commit 7de13e8, had not ended when this was written: release 1.0 passed
-  its sign-off again, and the self-test release's flow ended after a routing repair of almost two hours, with the
-  routed slow-corner `clk` mean still 0.067 ns after release 1.1's on the root trim's reading
-  (runs/r24_release_1_4.rst). A sign-off of its database started by hand failed setup by 1.648 ns on the controller's
-  cycle counter, whose carry chain commit ed334d3 halves in the RTL (not laid out); the rest had not ended.
-* Run r25 made the SRAM-input diodes one a net and SRAM with a design repair after them, which removed the SRAM-input
-  slew misses that drew out r24's routing, at global route (runs/r25_bist_diodes.rst).
+* the `cfg_clk` mean arrival is 1.245 ns, 0.054 ns after release 1.1's (limit 0.05);
+* the skew from the first SRAM clock pin to the latest flop is 0.662 ns, from count bank 1's `A_CLK` to a flop of
+  its collar (limit 0.6).
 
-* Run r26, `make signoff` on a fresh clone of commit 9a1bfb5 (runs/r26_release_1_4.rst), gave SIGNOFF PASS for
-  `antlia_sce`, `antlia_sce_eco`, `antlia_sce_115` and `antlia_sce_compact`, with own checks and views passed on
-  releases 1.1 to 1.3. The self-test release's clock nets now route on Metal3 to Metal5 (third attempt at the routed
-  `clk` mean; the global route's estimate puts it within 50 ps, not yet read on a routed extraction). Its detailed
-  routing took five and a half hours on a congested spot beside the controller (x 1,300 to 1,450 um, y 550 to
-  750 um, 71% cell area), and the run was stopped at the landing, before the self-test release's sign-off. A
-  controller region at 35% utilization (trial t28) lowers that spot to 65% at global route; not routed yet.
-* The project's SRAM model now checks the select rule in every simulation (commit e6a80c9): mutants 29 of 30 and
-  19 of 20 caught in `make bist-test`, survivors 20 and 100 (doc/verification.rst, SRAM self-test).
+Both come from the legalization after the SRAM pin diodes took their columns, which moved 128 clock buffers along the
+pin edges by up to 67 um after the tree was balanced. Commit 8013af9 keeps every clock cell in place during that
+step (run r31, runs/r30_release_run.rst).
 
-* Run r27 (runs/r27_reset_repair.rst): release 1.4's patch carries the SRAM reset repair, and its BIST bench adds
-  two reset runs (14 of 14 pass on the RTL, all 14 fail without the repair; `make bist-test`: mutants 28 of 30 and
-  19 of 20, survivors 14, 20 and 100). Trial t29, with the controller region at 35% utilization, routed clean in 8
-  passes and 59 minutes, and `bist/config.mk` now sets it. The release's flow with the repair and revision 0.1.4 of
-  the cell Liberty routed clean in 20 passes (2 hours 8 minutes on a loaded machine) and was in its routing repair at
-  the landing: no routed clock mean, sign-off or views yet.
+Run r31 had not ended when this was written.
 
-* Run r28, `make signoff` on a fresh clone (runs/r28_release_run.rst): the release's flow routed clean in 20
-  passes (2 hours 34 minutes), and the flow's antenna round after routing then put 111 diodes in and left its
-  detailed routing at 48 violations in the controller's corner (x 1,300 to 1,350 um, y 800 to 850 um) at the
-  landing. No sign-off, routed clock mean or views of this release yet.
-
-* Run r29 (runs/r29_sram_antenna.rst): the release's flow puts an antenna diode beside every SRAM input pin and
-  every cell input that an SRAM output drives before global routing, and splits the nets that the diodes take over the
-  fanout limit with buffers that keep each pin with its diode (2,082 diodes and 324 buffers on r29's database). A
-  first layout without the split routed clean: the flow's antenna round found 62 nets after detailed routing, whose
-  diodes it routed back to 0 violations in about 40 minutes (the same controller corner as in r28, 36 violations at
-  the longest plateau), and the antenna stage after it found none. The strict antenna check fails on that layout,
-  at 222.4 inside count bank 1 near `A_ADDR[6]`, whose diode stands 10 um west and 11.5 um north of the pin. The
-  layout with the split was being routed at the landing and was stopped. No sign-off of this release yet.
-
-The figures below are r22's unless the source names r23 or r26, and rest on revision 0.1.3 of the cell Liberty.
+The figures below are run r30's at commit 1b29bbc on revision 0.1.4 of the cell Liberty, unless the source names
+another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Function, locked testbench | unchanged, bit and cycle exact | 16 of 16 bench items on the RTL, 24 of 24 gate-level runs on the synthesized and routed netlists | sign-off, r22 |
-| BIST bench, fourteen runs | pass on RTL and routed netlist | 14 of 14 on the RTL (r27); twelve runs of r22: 12 of 12 on the RTL and on the routed netlist | `bist/tb/run.sh`, r27 at c9d633a (RTL); r22 at 6b0a75d and on r22's database |
-| BIST time | <= 30,000 `clk` cycles | 24,582 (0.239 ms) with no event in flight, 24,581 when `evt_ready` is already low at the start, 24,585 to 24,588 with events in flight at the start | BIST bench, `FIGURE bist_cycles` (24,582 and 24,587); the other counts are not measured by the project's benches |
+| Function, locked testbench | unchanged, bit and cycle exact | 16 of 16 bench items on the RTL, 24 of 24 gate-level runs on the synthesized and routed netlists | sign-off, r30 |
+| BIST bench, fourteen runs | pass on RTL and routed netlist | 14 of 14 on the routed netlist (r30); 14 of 14 on the RTL (r27) | `bist/tb/run.sh` in `make release-1-4`, r30; r27 at c9d633a |
+| BIST time | <= 30,000 `clk` cycles | 24,582 (0.239 ms) with no event in flight | routed BIST bench, `FIGURE bist_cycles 24582`, r30 |
 | Model equal to the kit's | equal outputs | 3 x 200,000 random cycles equal; each fault class changes the output | `make bist-model-test` |
-| Planted faults | each caught | compare bit: 2 of 12 runs fail; background bit: 4 of 12 runs fail | BIST bench on the patched RTL |
-| Setup at the slow corner, 9.708 ns | WNS >= 0 | -1.648 ns on the cycle counter, 10 endpoints (RTL corrected in ed334d3, not laid out); r22: -1.156 ns, `u_bist.element[0]` to `u_bist.address[9]` (RTL corrected in 6b0a75d) | sign-off of r24's database at 7de13e8, started by hand; sign-off, r22 |
-| Placed setup | within 5% of the period (-0.485 ns) | +1.171 ns (r23: +0.382 ns on the cycle counter) | grade timing report with the sign-off's case analysis, r26 at 9a1bfb5 |
-| Global route | no overflow, clean pin edges | 0 overflow on every layer; strips 52 to 65% on Metal2, 69 to 78% on Metal3, no gcell over 100% | r23, `runs/r23/congestion_map.png` (r24 identical up to this stage) |
-| Mean clock arrival | within 50 ps of release 1.1's | routed, r22: `clk` +0.077 ns slow (miss), +0.030 ns fast; `cfg_clk` -0.003 / -0.007 ns. Tree stage, r23: `clk` +0.014 / +0.010 ns, `cfg_clk` -0.009 / -0.009 ns (placement estimate; routed not measured) | own clock report, r22; tree stage's log, r23 |
-| Clock insertion and skew, `A_BIST_CLK` included | <= 2.7 ns, <= 0.6 ns | 2.549 ns, 0.542 ns; `A_BIST_CLK` within 0.090 ns of `A_CLK` at every SRAM | the same |
-| Ten least hold endpoints | named with cause | all SRAM inputs, 0.038 to 0.075 ns fast: count banks' A_BM, membrane A_DIN, and A_BIST_ADDR of three collars | `compact/hold_report.tcl`, r22 |
-| Size | <= 64,000 cells | 27,408 logic cells at synthesis with the corrected controller (release 1.1: 24,882) | synthesis count, r23 |
-| Strict antenna deck | ratio <= 220 | r29, a diode at every SRAM pin: fails, 222.4 inside count bank 1 (miss); r24, a diode at every SRAM input: four gate polygons at 202.2 and 200.7; r22: fails, 254.3 and 239.8 on count bank 0's inputs | `scripts/strict_antenna.sh` on r29's first layout at f8e7449 (`runs/r29/strict_antenna_release_1_4_first.txt`) and r24's GDS at 7de13e8 |
-| Power at the workload | <= 50.3 mW | 50.625 mW (miss): clock buffers 9.99 mW against 9.10 in release 1.0's tree of r22, collars and controller 0.17 mW, SRAMs 31.29 mW | sign-off, r22 |
-| Scan | eight chains within 10% | 550 or 551 registers each, shift simulation passes in all eight | own checks, r22 |
+| Planted faults | each caught | 3 of 3 fault items pass | sign-off `faults`, r30 |
+| Setup at the slow corner, 9.708 ns | WNS >= 0 | +0.065 ns, `u_binning.cnt_address[4]` to count bank 0's `A_ADDR[4]` | sign-off and `grade115/timing_report.tcl`, r30 |
+| Global route | no overflow, clean pin edges | 0 overflow on every layer; Metal2 37.1%, Metal3 42.3% | flow log, r30 |
+| Mean clock arrival | within 50 ps of release 1.1's | slow: `clk` 2.184 ns (-0.042), `cfg_clk` 1.245 ns (+0.054, miss); fast: `clk` 0.927 ns (-0.023), `cfg_clk` 0.520 ns (+0.017) | own clock report, r30 |
+| Clock insertion and skew, `A_BIST_CLK` included | <= 2.7 ns, <= 0.6 ns | insertion 2.518 ns; flops' skew 0.326 ns; first SRAM to latest flop 0.662 ns (miss); `A_BIST_CLK` within 0.083 ns of `A_CLK` | own clock report, r30 |
+| Ten least hold endpoints | named with cause | 0.054 to 0.074 ns fast: count bank 0's `A_ADDR` from the binning's address registers, collar `A_BIST_ADDR` and `A_BIST_BM` of membrane bank 0, membrane `A_DIN`, and two scheduler-to-neuron flops | `compact/hold_report.tcl`, r30 |
+| Size | <= 64,000 cells | 32,666 cells at synthesis (release 1.1: 29,556); 27,320 logic cells in the sign-off's count | sign-off, r30 |
+| Strict antenna deck | ratio <= 220 | four gates at 200.5 to 200.7, none at an SRAM (r29's layouts: 222.4 inside count bank 1, miss) | `scripts/strict_antenna.sh`, r30 (`runs/r30/strict_antenna_release_1_4.txt`) |
+| Power at the workload | <= 50.3 mW | 49.52 mW (release 1.1: 49.48 mW) | sign-off, r30 |
+| Scan | eight chains within 10% | 551 or 552 registers each, shift simulation passes in all eight | own checks, r30 |
+| Views against release 1.1's | drop-in | same outline, 135 pins with the same shapes, directions and arc kinds; largest pin antenna ratio 28 against 189 | `scripts/views_compare.py`, r30 (`runs/r30/views_compare.txt`) |
 
-Open: the routed slow-corner `clk` mean (r22 +0.077 ns by the own check, r24 +0.067 ns on the trim's reading, limit
-0.05; two attempts have missed it); a layout and sign-off of the controller with commit ed334d3's counter (setup and the
-power goal are judged there); a layout that passes the strict antenna check with the diodes at the SRAM pins;
-the release run with `make signoff`; the views and the release notes' final figures. The review findings of release
-1.3: (a) is traced (runs/r22_bist_trial.rst), and on r27's derivative the timing report reads +0.669 ns of setup
-with and without the sign-off's case analysis, against the sign-off's +0.658 ns; (b) is in the release targets; (c) ran on release 1.0's and r22's GDS, and the release targets
-run it on the derivative's and this release's GDS, which r24 had not reached.
+Open: the two misses of the own clock report (run r31 is their next attempt); the release notes' final figures.
+Earlier attempts at the routed `clk` mean (runs r22 to r24) are in their records; r30 meets it at both corners.
 
 ### Release 1.1, the 103 MHz macro
 
-Release 1.1 has SIGNOFF PASS but is not signed off (Status). It is release 1.0 with two changes made as engineering
+Release 1.1 is signed off by run r30 (Status). It is release 1.0 with two changes made as engineering
 change orders on the routed layout (release notes, Release 1.1): a register write that waits on a pass holds a
 window end that waits behind the pass until the written value is in its register (`eco/release_1_1.patch`, on
 release 1.0's database), and the SRAM enables are held low while the core reset is asserted (`eco/sram_reset.patch`,
@@ -181,12 +143,10 @@ adf36eb, on revision 0.1.4 of the cell Liberty, unless the source says otherwise
 
 The ECOs' own targets, set in their configurations, counted as the sign-off counts them (without diodes). The
 first ECO's and the repair's were set from the size of each patch before its run; the antenna repair's cells-added
-goal was set after run r29 from the diode pass's 104 buffers on the flow's database. The r29 sign-off ran with a
-goal of 1,400; a partial run of the frozen check and the goals on the committed configuration passes the frozen check
-and the five goals of the change, and cannot judge the three goals whose checks it leaves out
-(runs/r29/antlia_sce_goals_partial.txt):
+goal was set after run r29 from the diode pass's 104 buffers on the flow's database. In run r30 each of the three
+sign-offs passed all 8 of its goals; the figures are the same as r29's:
 
-| ECO figure | Antenna repair of 1.0: goal | Measured, r29 | First ECO: goal | Measured, r29 | SRAM reset repair: goal | Measured, r29 |
+| ECO figure | Antenna repair of 1.0: goal | Measured, r29 and r30 | First ECO: goal | Measured, r29 and r30 | SRAM reset repair: goal | Measured, r29 and r30 |
 |---|---|---|---|---|---|---|
 | cells added | <= 120 (fanout and repair buffers) | 107 | <= 110 (10 of the patch, delay cells, buffers) | 94 | <= 45 (13 of the patch, buffers, diodes) | 28 |
 | cells removed | 0 | 0 | <= 6 | 6 | <= 15 | 15 |
