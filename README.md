@@ -25,9 +25,9 @@ end beside the spike pins, and its event input's first register at the west edge
 The compact derivative of run r27 keeps the width, the SRAM rows and the south pins, and gives up 412 um of height:
 its band between the SRAM rows is 438 um high against 850 um.
 
-![Routed layout of the self-test release's first trial, run r22](doc/antlia_sce_bist_layout.png)
+![Routed layout of the self-test release, run r30](doc/antlia_sce_bist_layout.png)
 
-The self-test release's trial of run r22 keeps release 1.1's outline, SRAM rows and pins. Each SRAM's wrapper with its
+The self-test release of run r30 keeps release 1.1's outline, SRAM rows and pins. Each SRAM's wrapper with its
 collar (navy) stands in the strip along its pin edge, and the BIST controller (magenta) beside the register file.
 
 ## Status
@@ -95,7 +95,7 @@ another run.
 | Model equal to the kit's | equal outputs | 3 x 200,000 random cycles equal; each fault class changes the output | `make bist-model-test` |
 | Planted faults | each caught | 3 of 3 fault items pass | sign-off `faults`, r30 |
 | Setup at the slow corner, 9.708 ns | WNS >= 0 | +0.065 ns, `u_binning.cnt_address[4]` to count bank 0's `A_ADDR[4]` | sign-off and `grade115/timing_report.tcl`, r30 |
-| Global route | no overflow, clean pin edges | 0 overflow on every layer; Metal2 37.1%, Metal3 42.3% | flow log, r30 |
+| Global route | no overflow, clean pin edges | 0 overflow on every layer; pin-edge strips 53 to 63% on Metal2 and 68 to 80% on Metal3, no gcell over 100% | congestion map, r30 (`runs/r30/congestion_map_release_1_4.png`) |
 | Mean clock arrival | within 50 ps of release 1.1's | slow: `clk` 2.184 ns (-0.042), `cfg_clk` 1.245 ns (+0.054, miss); fast: `clk` 0.927 ns (-0.023), `cfg_clk` 0.520 ns (+0.017) | own clock report, r30 |
 | Clock insertion and skew, `A_BIST_CLK` included | <= 2.7 ns, <= 0.6 ns | insertion 2.518 ns; flops' skew 0.326 ns; first SRAM to latest flop 0.662 ns (miss); `A_BIST_CLK` within 0.083 ns of `A_CLK` | own clock report, r30 |
 | Ten least hold endpoints | named with cause | 0.054 to 0.074 ns fast: count bank 0's `A_ADDR` from the binning's address registers, collar `A_BIST_ADDR` and `A_BIST_BM` of membrane bank 0, membrane `A_DIN`, and two scheduler-to-neuron flops | `compact/hold_report.tcl`, r30 |
