@@ -145,4 +145,25 @@ Commit 8013af9 locks every cell that drives a clock net during the column placem
 so that the tree stays where the tree stage built it, and looks up to 8 rows deep for a free place. On r29's
 global-route database 1,783 clock cells were locked and all 1,698 diodes took a column place within 7 rows.
 
-Run r31 had not ended when this record was written.
+Run r31 started at 18:46 UTC. Its flow ended at 21:02 (status 0): detailed routing clean, then four antenna rounds
+of the flow (74, 9, 1 and 1 nets, 117 diodes) each routed back to 0 violations, and the routing repair's 7 buffers
+routed again to 0. The flow's antenna stage after it found no net. All 1,698 SRAM pin diodes stand within one site of
+their pin's column, in the nearest 6 rows (``runs/r30/diode_columns.txt``).
+
+The thread count differs from r30's: r31 ran the flow at 8 threads and ``make signoff`` runs it at 7, so placement and
+tree differ from r30's from the start, and the two runs do not isolate the column step's change. Comparing the
+placement after the tree stage with the final database, cells named ``clk_*`` moved more than 2 um: 165 in r30 (up to
+66.7 um) and 37 in r31 (up to 44.5 um). The column step no longer moves them; the later moves come from the design
+repairs after it, which the lock does not cover.
+
+The own clock report on r31's database with the sign-off's extraction, run by hand as soon as the extraction was
+written (``runs/r30/clock_report_release_1_4_r31_slow.txt``, ``..._fast.txt``):
+
+* slow corner: ``clk`` mean 2.290 ns, +0.064 ns against release 1.1's (miss, limit 0.05); ``cfg_clk`` mean 1.236 ns,
+  +0.045 ns (passes); skew from the first SRAM clock pin to the latest flop 0.636 ns, from count bank 1's ``A_CLK`` to
+  ``u_neuron.channel_mask[0]`` (miss, limit 0.6); the flops' own skew 0.289 ns;
+* fast corner: passes (``clk`` +0.031 ns, ``cfg_clk`` +0.009 ns).
+
+So r31 misses two items too, with a tree that came out about 0.1 ns later than r30's at its latest flop (2.614 against
+2.518 ns). Its ``make release-1-4`` (sign-off, routed bench, views and reports) had not ended at the landing. The
+strict antenna check, started by hand on its GDS, had not ended at the landing either.

@@ -347,3 +347,15 @@ deck's markers, and area the standard-cell area.
      - 0 router, 0 deck (all six)
      - 636,236 (1.4)
      - r30_release_run.rst
+   * - r31
+     - 8013af9
+     - release 1.4's flow and release target alone at 8 threads, the clock tree locked during the diode column
+       step: routed clean; own clock report misses the slow-corner ``clk`` mean (+0.064 ns) and SRAM-to-flop skew
+       (0.636 ns); sign-off not ended at the landing
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router
+     - not read
+     - r30_release_run.rst

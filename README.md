@@ -82,7 +82,10 @@ Both come from the legalization after the SRAM pin diodes took their columns, wh
 pin edges by up to 67 um after the tree was balanced. Commit 8013af9 keeps every clock cell in place during that
 step (run r31, runs/r30_release_run.rst).
 
-Run r31 had not ended when this was written.
+Run r31 (commit 8013af9, the release's flow and target alone, at 8 threads against `make signoff`'s 7) kept the
+column step from moving the tree, but its own tree came out later: at the slow corner the `clk` mean misses by
++0.064 ns and the SRAM-to-flop skew reads 0.636 ns; the `cfg_clk` mean passes (+0.045 ns) and the fast corner passes.
+Its sign-off had not ended at the landing (runs/r30_release_run.rst).
 
 The figures below are run r30's at commit 1b29bbc on revision 0.1.4 of the cell Liberty, unless the source names
 another run.
@@ -105,8 +108,9 @@ another run.
 | Scan | eight chains within 10% | 551 or 552 registers each, shift simulation passes in all eight | own checks, r30 |
 | Views against release 1.1's | drop-in | same outline, 135 pins with the same shapes, directions and arc kinds; largest pin antenna ratio 28 against 189 | `scripts/views_compare.py`, r30 (`runs/r30/views_compare.txt`) |
 
-Open: the two misses of the own clock report (run r31 is their next attempt); the release notes' final figures.
-Earlier attempts at the routed `clk` mean (runs r22 to r24) are in their records; r30 meets it at both corners.
+Open: the slow-corner clock arrivals against release 1.1's and the SRAM-to-flop skew, which r30 and r31 miss in
+turn (earlier attempts at the routed `clk` mean, runs r22 to r24, are in their records; r30 meets it at both
+corners); a `make signoff` on commit 8013af9 or later; the release notes' final figures.
 
 ### Release 1.1, the 103 MHz macro
 
