@@ -166,4 +166,4 @@ written (``runs/r30/clock_report_release_1_4_r31_slow.txt``, ``..._fast.txt``):
 
 So r31 misses two items too, with a tree that came out about 0.1 ns later than r30's at its latest flop (2.614 against
 2.518 ns). Its ``make release-1-4`` (sign-off, routed bench, views and reports) had not ended at the landing. The
-strict antenna check, started by hand on its GDS, had not ended at the landing either.
+strict antenna check, started by hand on its GDS, passes with no gate over the ratio of 200 (``runs/r30/strict_antenna_release_1_4_r31.txt``).

@@ -85,7 +85,7 @@ step (run r31, runs/r30_release_run.rst).
 Run r31 (commit 8013af9, the release's flow and target alone, at 8 threads against `make signoff`'s 7) kept the
 column step from moving the tree, but its own tree came out later: at the slow corner the `clk` mean misses by
 +0.064 ns and the SRAM-to-flop skew reads 0.636 ns; the `cfg_clk` mean passes (+0.045 ns) and the fast corner passes.
-Its sign-off had not ended at the landing (runs/r30_release_run.rst).
+Its strict antenna check passes with no gate over 200; its sign-off had not ended at the landing (runs/r30_release_run.rst).
 
 The figures below are run r30's at commit 1b29bbc on revision 0.1.4 of the cell Liberty, unless the source names
 another run.
